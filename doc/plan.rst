@@ -1,0 +1,205 @@
+.. ----------------------------------------------------------------------
+.. plan.rst: specification, floorplan and clocking of the classifier
+.. ----------------------------------------------------------------------
+
+=========================================
+Jambiya-TXC texture classifier: the plan
+=========================================
+
+1. Design
+=========
+
+Jambiya-TXC is the pattern-noise texture classifier of one sensor channel of a
+wafer-inspection processor. It takes eight taps of 246-pixel line segments, one
+pixel of each tap per cycle, computes local variance and co-occurrence contrast
+and homogeneity over a 7x7 window around every pixel, maps the three figures to
+a segment through a programmable table, and flags each pixel whose
+test-minus-reference difference lies outside its segment's limit. Between
+swaths it merges the segment statistics of the eight taps and publishes new
+means and limits.
+
+It is built on ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as two
+levels. The partition `txc_tile` holds the arithmetic of one tap and is
+hardened once and placed eight times (`u_tile0` to `u_tile7`). The top
+`txc_top` holds the feeder with seven 256x64 row buffers, the eight 64x64
+segment tables, the packet decoder, the result collector and the statistics
+engine. Ports, registers, packet formats and every rule of behaviour are given
+in the Jambiya-TXC interface specification, which this plan does not repeat.
+
+2. Data flow and pipeline
+=========================
+
+2.1 Stages
+----------
+
+A pixel beat is at the tap pins in cycle 0. The table gives the register that
+holds its data after each clock edge.
+
+======= ======= =================================================================
+Edge    Level   Stage
+======= ======= =================================================================
+1       top     tap register, packet decode, swath state
+2       top     row buffer access, beat delayed one cycle
+3       top     column register at the tile's pin edge
+4       tile    column input register
+5, 6    tile    column terms (squares, pair terms, column sums)
+7       tile    window sums over seven columns
+8, 9    tile    S1 squared and the variance term V
+10      tile    edge compares
+11      tile    code register, drives the table address
+12      top     segment table read
+13      top     nibble select, segment register
+14      tile    segment input register
+15      tile    mean and limit read (R1)
+16      tile    flag register, update read (R0)
+17      top     result register at the north pins; update written (W0)
+======= ======= =================================================================
+
+The latency is therefore 17 cycles against the specified 25. The eight spare
+cycles are kept for wire stages that placement may call for. A stage added
+anywhere on this path moves the latency, and with it the drain wait.
+
+2.2 Drain wait
+--------------
+
+Configuration and table packets are refused from the cycle after `SWATH_END`
+(cycle n) until cycle n+19, and accepted from cycle n+20, so the drain wait is
+`LATENCY` + 3 = 20 cycles. The last pixel of a swath is at the tap pins in cycle
+n-1 at the latest. It compares its features with the bin edges at edge n+9,
+reads its table entry at edge n+11, reads mean and limit at edge n+14 and writes
+its update at edge n+16. A packet accepted in cycle n+20 is decoded at edge
+n+21 and reaches a table or a tile register no earlier than edge n+22, so it
+lands six edges after the last use. The statistics engine starts in the same
+cycle and reads the first segment file entry later still.
+
+2.3 Reset length
+----------------
+
+`rst_n` is registered at the top (edge 1 after the pin) and again in each tile
+(edge 2). The tile's enable register loads the reset term at edge 3 and opens
+the gate, so the gated registers see the reset at edge 4. The top's own gates
+are held open by its reset register from edge 1, so its gated registers see the
+reset at edge 2. A pulse of 8 cycles is therefore held for at least four edges
+at every register, which also clears each drain counter and the statistics
+engine whatever state it was in.
+
+3. Arithmetic
+=============
+
+3.1 Field widths
+----------------
+
+Every width below follows from the largest value that the stream can produce,
+with 8-bit pixels, 9-bit signed differences and 49 pixels a window.
+
+=============== ======= ==========================================================
+Figure          Bits    Largest value
+=============== ======= ==========================================================
+S1              14      49 x 255 = 12,495
+S2              22      49 x 255^2 = 3,186,225
+V               28      49 x S2 - S1^2 <= 156,125,025
+C               15      84 x 15^2 = 18,900
+H               15      84 x 256 = 21,504
+count           24      65,535 lines x 240 results = 15,728,400
+sum             33      256 x count
+sumsq           40      65,536 x count, saturating
+merged N        28      8 x count
+merged S        36      8 x sum
+merged Q        43      8 x sumsq
+=============== ======= ==========================================================
+
+3.2 Variance of a segment
+-------------------------
+
+The engine computes the mean as trunc(S / N) and the variance as
+floor(R / N) with R = Q - 2 x mean x S + N x mean^2, which is the exact sum of
+the squared distances from the truncated mean. The simpler form msq - mean^2
+with msq = trunc(Q / N) carries an error of up to about twice the magnitude of the mean: a segment of
+900 differences of 41 and 100 of 40 would get a variance of 72 and sigma 8,
+where the true variance is 0.09. The second division runs on the same divider,
+so the turnaround grows by one division a segment.
+
+4. Floorplan
+============
+
+4.1 Tile
+--------
+
+The tile core is sized at 58% starting utilization from its synthesized area,
+with an aspect of at most 1.5:1, and every signal pin on its long north edge,
+which faces the feeder's band. The column and segment inputs sit at the middle
+of the edge, the configuration and statistics pins at its ends. Signals route
+on M1 to M5. The grid reaches M6, whose supply pins are the tile's power pins.
+
+4.2 Top
+-------
+
+The top die is a 2:1 rectangle. The tiles stand in two rows of four with plain
+channels of at most 12 um between them. The lower row is placed R0 with its pins
+facing north, the upper row MX with its pins facing south, and the band between
+them holds the top's logic and the 15 macros. Tables k and k+4 are stacked at
+tile k's pin-edge centre, and the row buffers stand between those columns in
+facing pairs that share a pin channel. Macros are placed R0 or MY, because their
+pins are on M4 on one vertical edge.
+
+Taps, clock, reset and scan enter on the south edge and reach the band through
+the lower middle channel. A 12 um channel holds about 250 M5 and 187 M7 tracks
+for about 160 signals. Results leave the band through the upper middle channel
+to the north edge. Signals route to M7; M8 and M9 carry the top's grid, which
+drops to the tiles' M6 pins and to the macros' supply pins.
+
+5. Clocks, gating and scan
+==========================
+
+There is one clock, `clk`, at 1.0 GHz from the chip PLL. The top's tree is
+rooted at the south pin, runs up the lower middle channel to the band and
+branches to the top's registers, the macros and the eight tile clock pins. Each
+tile has its own tree behind one clock gate at its root, and the top's tree is
+balanced to the tiles' registers, not to their clock pins.
+
+Every clock gate is the kit's integrated clock gate behind a wrapper, with its
+test enable on `scan_en`, and every gate enable comes from a register that loads
+from the port valid in the same edge as the input register, so the gate passes
+the very next edge. The top gates the feeder, the result path and the
+statistics engine. Only the tap register, the packet decoder, the reset and
+enable registers, each tile's input registers and the output valid bits run
+ungated.
+
+Scan is full. Every flop becomes the kit's scan flop after the floorplan and is
+stitched by location after the first global placement. The tile has four
+chains. Top chain k runs through the top's own share of flops and then tile k's
+four chains, with a lockup latch at each join between clock trees. Shift runs
+at 100 MHz.
+
+6. Power
+========
+
+The static drop limit of 3% per rail is shared as 1.0% in the tile and 2.0% at
+the top, since the drops add. The specification's estimates of 4 mW for each
+row buffer and 2 mW for each table are added by the sign-off to each macro's own
+Liberty power (about 2.8 mW and 5.5 mW at 1 GHz), so the top's grid is sized for
+about 108 mW of macro power. These macro figures are estimates.
+
+The idle limit is met by gating. With every tap invalid, only the ungated
+registers listed in section 5 and the clock tree above the gates are clocked.
+
+7. Budgets
+==========
+
+The starting budgets are given below.
+
+=============================== =====================================================
+Item                            Budget
+=============================== =====================================================
+tile cells, `SEGMENTS` = 16     about 25,000, of which the segment file about 9,500
+top cells                       about 16,000
+setup at SS                     1,000 ps less 30 ps uncertainty, 5% derate
+hold at FF                      8 ps uncertainty, 5% derate
+macro timing                    10% derate on the typical-only macro views
+tap inputs                      400 ps input delay
+result outputs                  450 ps output delay
+update loop                     about 810 ps in LVT, about 880 ps with setup and derate
+hold at macro inputs            about one hold buffer a macro input (50 ps hold)
+SLVT share                      at most 25% of cells at each level
+idle standard-cell power        at most 15% of the sustained workload's
+=============================== =====================================================

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+# txc_top.toml: sign-off configuration of the classifier top
+# ----------------------------------------------------------------------
+
+include  = "signoff/txc_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/synth/txc_top.v"
+def   = "build/top/final/txc_top.def"
+gds   = "build/top/final/txc_top.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/txc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/txc_top_shift.sdc"]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "txc_tile"
+lef  = "build/tile/views/txc_tile.lef"
+gds  = "build/tile/final/txc_tile.gds"
+lib  = { slow = "build/tile/views/txc_tile_SS.lib", typical = "build/tile/views/txc_tile_TT.lib", fast = "build/tile/views/txc_tile_FF.lib" }
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after placement"
