@@ -319,7 +319,8 @@ For a `STATUS` beat at the tap pins in cycle n that finds no status word
 pending, the word carries the counters as they stand after every beat before
 cycle n, and leaves in the first cycle from n+2 on that carries no pixel result
 and lies outside a statistics packet. A `STATUS` beat that finds a word pending
-changes nothing.
+changes nothing. A word is pending up to the cycle before the one in which it is
+at the result pins, so a `STATUS` beat in that cycle gets a word of its own.
 
 =============== ================================================================
 Bits            Field
@@ -380,8 +381,9 @@ segment, 3      39 .. 23    0
 =============== =========== ====================================================
 
 The engine is idle again no later than `TURNAROUND_MAX` cycles after the
-`SWATH_END` beat, whatever the data. Pixel beats during the turnaround are
-refused and counted as overrun.
+`SWATH_END` beat, whatever the data. The turnaround of this design is exactly
+1,366 cycles from the `SWATH_END` beat to the last statistics word. Pixel
+beats during the turnaround are refused and counted as overrun.
 
 7. Reset
 ========
@@ -489,7 +491,8 @@ The outcomes where two of them meet on one entry are given below.
 =============================== ================================================
 Meeting                         Outcome
 =============================== ================================================
-W0 and W1 at one edge           W1 wins: the clear or the publish is kept
+W0 and a clear at one edge      the clear wins, and the update is lost
+W0 and a publish at one edge    both are kept, since they write other fields
 R2 and W0 in one cycle          R2 returns the entry before the update
 R0 and W0 of the pixel before   R0 returns the updated entry (section 3.4)
 R1 and W1 in one cycle          R1 returns the mean and limit before the publish

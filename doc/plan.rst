@@ -72,7 +72,17 @@ n+21 and reaches a table or a tile register no earlier than edge n+22, so it
 lands six edges after the last use. The statistics engine starts in the same
 cycle and reads the first segment file entry later still.
 
-2.3 Reset length
+2.3 Turnaround
+--------------
+
+The statistics engine spends a fixed number of cycles on each segment, whatever
+the data: the read of all eight tiles, the merge, the mean division, the
+remainder term, the variance division, the square root, the limit, the publish
+and four result words take 84 cycles. With the drain wait, the header and the
+last word the turnaround is 20 + 1 + 16 x 84 + 1 = 1,366 cycles against the
+specified bound of 2,500, and `SEGMENTS` = 16 is the longest case.
+
+2.4 Reset length
 ----------------
 
 `rst_n` is registered at the top (edge 1 after the pin) and again in each tile
