@@ -43,3 +43,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after placement"
+
+# ======================================================================
+# Port budgets, from the top's pipeline
+# ======================================================================
+
+# Every tile input is driven by a top register and every output feeds
+# one, so the top's side of each path takes 600 ps and the tile keeps
+# 370 ps after the 30 ps uncertainty.
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10.0

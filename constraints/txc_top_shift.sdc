@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# txc_top_shift.sdc: top constraints in scan shift mode
+# ----------------------------------------------------------------------
+
+# Units are ps and fF. Shift runs at 100 MHz, and each side of a port
+# takes half of the period.
+
+# ======================================================================
+# Clock
+# ======================================================================
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The row buffers and segment tables have one typical view only, so
+# their delays and checks take 10% either way in place of the corner.
+set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
+
+# Shift mode holds scan_en high, which puts every scan flop on its scan
+# input and holds the clock gates open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ======================================================================
+# Drivers and loads
+# ======================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2  [get_ports {tap_valid tap_pkt tap_last tap_data[*]}]
+set_load 10 [all_outputs]
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set input_ports [get_ports {rst_n tap_valid tap_pkt tap_last tap_data[*] scan_in[*]}]
+set output_ports [all_outputs]
+
+set_input_delay  {*}$outside -max 5000 $input_ports
+set_input_delay  {*}$outside -min 0    $input_ports
+set_output_delay {*}$outside -max 5000 $output_ports
+set_output_delay {*}$outside -min 0    $output_ports
