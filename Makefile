@@ -10,10 +10,12 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci tile-synth tile-place tile-eqcheck tile-early check-floorplan check-vt
+.PHONY: FORCE ci tile-synth tile-place tile-eqcheck tile-early check-floorplan check-vt \
+        tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top
 
 BUILD := build
 TILE  := $(BUILD)/tile
+TOP   := $(BUILD)/top
 
 # ======================================================================
 # Kit
@@ -33,6 +35,18 @@ vt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
           $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
 SS_LIBS := $(call vt_libs,LVT) $(call vt_libs,SLVT) \
            $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# the same set at any corner, for the tile's timing views
+corner_libs = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+# The memories have one typical view, used at every corner.
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -132,6 +146,124 @@ tile-early: $(TILE_PLACE)/detail_place.odb
 	signoff run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE_PLACE)/detail_place.def --out $(BUILD)/signoff_early_tile
 
 # ======================================================================
+# Tile views for the top
+# ======================================================================
+
+# Each corner's Liberty view is written in a session with that corner
+# alone, from constraints without the port driver, which would otherwise
+# be counted into every arc.
+TILE_VIEWS    := $(TILE)/views
+TILE_VIEW_SDC := $(TILE_VIEWS)/txc_tile_views.sdc
+VIEW_CORNERS  := SS TT FF
+
+TILE_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/txc_tile_$(corner).lib) $(TILE_VIEWS)/txc_tile.lef
+
+tile-views: $(TILE_VIEW_FILES)
+
+$(TILE_VIEWS)/inputs.sha: $(TILE_PLACE)/detail_place.odb FORCE
+	$(call stamp,$< flow/abstract.tcl $(STAGE_SCRIPTS),$(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner))))
+
+$(TILE_VIEW_SDC): $(TILE_VIEWS)/inputs.sha
+	sed '/^set_driving_cell/d' $(TILE_SDC) > $@
+
+$(TILE_VIEWS)/txc_tile_%.lib: $(TILE_VIEWS)/inputs.sha $(TILE_VIEW_SDC)
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TILE_SETTINGS) DESIGN=txc_tile \
+	SDC=$(TILE_VIEW_SDC) LOG_DIR=$(TILE_VIEWS) STAGE=view_$* CORNER=$* LIB_FILES="$(call corner_libs,$*)" \
+	IN_DB=$(TILE_PLACE)/detail_place.odb OUT_LIB=$@ \
+	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TILE_VIEWS)/view_$*.log
+
+$(TILE_VIEWS)/txc_tile.lef: $(TILE_VIEWS)/inputs.sha $(TILE_VIEW_SDC)
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TILE_SETTINGS) DESIGN=txc_tile \
+	SDC=$(TILE_VIEW_SDC) LOG_DIR=$(TILE_VIEWS) STAGE=view_lef LIB_FILES="$(SS_LIBS)" \
+	IN_DB=$(TILE_PLACE)/detail_place.odb OUT_LEF=$@ \
+	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TILE_VIEWS)/view_lef.log
+
+# ======================================================================
+# Top
+# ======================================================================
+
+# The tiles enter synthesis and layout by their views, not their RTL.
+TOP_RTL      := rtl/txc_pkg.sv rtl/txc_clock_gate.sv rtl/txc_row_buffer.sv rtl/txc_segment_table.sv \
+                $(sort $(wildcard rtl/txc_top_*.sv)) rtl/txc_top.sv
+TOP_SDC      := constraints/txc_top_func.sdc
+TOP_SETTINGS := flow/txc_top_settings.tcl
+TOP_LIBS     := $(SS_LIBS) $(MACRO_LIBS) $(TILE_VIEWS)/txc_tile_SS.lib
+TOP_LEFS     := $(KIT_LEFS) $(MACRO_LEFS) $(TILE_VIEWS)/txc_tile.lef
+
+top-synth: $(TOP)/synth/txc_top.v
+
+$(TOP)/synth/inputs.sha: $(TILE_VIEWS)/txc_tile_SS.lib FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE))
+
+$(TOP)/synth/txc_top.v: $(TOP)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	SYNTH_TOP=txc_top SYNTH_OUT_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_HELPER_DIR=$(SDC_HELPER) \
+	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+
+# layout stages, each from the database of the one before
+TOP_PLACE := $(TOP)/place
+top_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TOP_SETTINGS) \
+          DESIGN=txc_top SDC=$(TOP_SDC) LOG_DIR=$(TOP_PLACE) \
+          LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)"
+TOP_STAGE_SCRIPTS := flow/load.tcl $(TOP_SETTINGS) $(TOP_SDC)
+
+$(TOP_PLACE)/floorplan.sha: $(TOP)/synth/txc_top.v $(TILE_VIEWS)/txc_tile.lef FORCE
+	$(call stamp,$< flow/top_floorplan.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEWS)/txc_tile.lef $(TILE_VIEWS)/txc_tile_SS.lib,$(TOP_LIBS) $(TOP_LEFS))
+
+$(TOP_PLACE)/floorplan.odb: $(TOP_PLACE)/floorplan.sha
+	$(top_env) STAGE=floorplan NETLIST=$(TOP)/synth/txc_top.v OUT_DB=$@ \
+	$(LAYOUT) flow/top_floorplan.tcl 2>&1 | tee $(TOP_PLACE)/floorplan.log
+
+define top_stage
+$(TOP_PLACE)/$(2).sha: $(TOP_PLACE)/$(1).odb FORCE
+	$$(call stamp,$$< flow/$(3).tcl $$(TOP_STAGE_SCRIPTS),$$(TOP_LIBS))
+
+$(TOP_PLACE)/$(2).odb: $(TOP_PLACE)/$(2).sha
+	$$(top_env) STAGE=$(2) IN_DB=$(TOP_PLACE)/$(1).odb OUT_DB=$$@ \
+	$$(LAYOUT) flow/$(3).tcl 2>&1 | tee $(TOP_PLACE)/$(2).log
+endef
+$(eval $(call top_stage,floorplan,pdn,top_pdn))
+$(eval $(call top_stage,pdn,scan_swap,top_scan_swap))
+$(eval $(call top_stage,scan_swap,global_place,top_place))
+$(eval $(call top_stage,global_place,scan_stitch,top_scan_stitch))
+$(eval $(call top_stage,scan_stitch,detail_place,detail_place))
+
+# Setup is reported at SS and hold at FF, each corner in a session of
+# its own with the tile's view of that corner.
+$(TOP_PLACE)/report.sha: $(TOP_PLACE)/detail_place.odb $(TILE_VIEWS)/txc_tile_FF.lib FORCE
+	$(call stamp,$< $(TILE_VIEWS)/txc_tile_FF.lib flow/top_report.tcl $(TOP_STAGE_SCRIPTS),$(TOP_LIBS))
+
+$(TOP)/report/summary_SS.txt: $(TOP_PLACE)/report.sha
+	mkdir -p $(@D)
+	$(top_env) STAGE=report_SS CORNER=SS IN_DB=$(TOP_PLACE)/detail_place.odb REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/top_report.tcl 2>&1 | tee $(TOP_PLACE)/report_SS.log
+
+$(TOP)/report/summary_FF.txt: $(TOP_PLACE)/report.sha
+	mkdir -p $(@D)
+	$(top_env) STAGE=report_FF CORNER=FF LIB_FILES="$(call corner_libs,FF) $(MACRO_LIBS) $(TILE_VIEWS)/txc_tile_FF.lib" \
+	IN_DB=$(TOP_PLACE)/detail_place.odb REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/top_report.tcl 2>&1 | tee $(TOP_PLACE)/report_FF.log
+
+top-place: $(TOP)/report/summary_SS.txt $(TOP)/report/summary_FF.txt
+
+# The layout tool draws no pictures, so OpenROAD's viewer draws this one.
+$(TOP)/top_place.png: $(TOP_PLACE)/detail_place.odb flow/top_picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$(TOP_PLACE)/detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash -no_init flow/top_picture.tcl 2>&1 | tee $(TOP_PLACE)/picture.log
+
+top-picture: $(TOP)/top_place.png
+
+# sign-off of constraints and taps, on the synthesized and the placed top
+TOP_SIGNOFF ?= signoff/txc_top.toml
+
+top-synth-early: $(TOP)/synth/txc_top.v $(TILE_VIEW_FILES)
+	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $< --out $(BUILD)/signoff_early_top_synth
+
+top-early: $(TOP_PLACE)/detail_place.odb $(TILE_VIEW_FILES)
+	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP_PLACE)/detail_place.def --out $(BUILD)/signoff_early_top
+
+# ======================================================================
 # Own checks
 # ======================================================================
 
@@ -144,6 +276,21 @@ check-floorplan: $(TILE_PLACE)/detail_place.odb
 check-vt: $(TILE)/synth/txc_tile.v $(TILE_PLACE)/detail_place.odb
 	tclsh scripts/vt_share.tcl 25 $(TILE)/synth/txc_tile.v $(TILE_PLACE)/detail_place.v
 
+TOP_CHECK_SETTINGS ?= $(TOP_SETTINGS)
+TOP_CHECK_DEF      ?= $(TOP_PLACE)/detail_place.def
+
+check-floorplan-top: $(TOP_PLACE)/detail_place.odb
+	LEVEL=txc_top SETTINGS=$(TOP_CHECK_SETTINGS) LIMITS=signoff/txc_top.limits.toml DEF=$(TOP_CHECK_DEF) \
+	LEF_FILES="$(TOP_LEFS)" openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+# CI holds the synthesized top alone, since it places only the tile.
+TOP_VT_NETLISTS ?= $(TOP)/synth/txc_top.v $(TOP_PLACE)/detail_place.v
+
+check-vt-top: $(TOP_VT_NETLISTS)
+	tclsh scripts/vt_share.tcl 25 $(TOP_VT_NETLISTS)
+
+$(TOP_PLACE)/detail_place.v: $(TOP_PLACE)/detail_place.odb
+
 # ======================================================================
 # CI
 # ======================================================================
@@ -154,5 +301,8 @@ ci:
 	$(MAKE) tile-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-vt
+	$(MAKE) top-synth
+	$(MAKE) top-synth-early
+	$(MAKE) check-vt-top TOP_VT_NETLISTS=$(TOP)/synth/txc_top.v
 
 FORCE:

@@ -1,8 +1,27 @@
 # ----------------------------------------------------------------------
-# abstract.tcl: LEF abstract of a level for the level above
+# abstract.tcl: LEF or one corner's timing view of a level
 # ----------------------------------------------------------------------
 
-set_thread_count $::env(THREADS)
-read_db $::env(IN_DB)
+# One corner's libraries are loaded a session. With several loaded, every
+# view would take the slow corner's clock-to-output and hide hold misses
+# at the level above.
+source [file dirname [info script]]/load.tcl
 
-write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+# ======================================================================
+# Timing view
+# ======================================================================
+
+if {[info exists ::env(OUT_LIB)]} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  estimate_parasitics -placement
+  write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) \
+    $::env(OUT_LIB)
+}
+
+# ======================================================================
+# Abstract
+# ======================================================================
+
+if {[info exists ::env(OUT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+}

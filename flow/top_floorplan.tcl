@@ -42,15 +42,18 @@ foreach lib [$db getLibs] {
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 
+# The step from tile to tile is rounded down to the site grid, so that
+# no channel comes out wider than the setting.
 set die_height  [snap [expr {2 * $tile_height + $band_height + 2 * $edge_margin}] $row_height]
 set die_width   [snap [expr {$die_aspect * $die_height}] $site_width]
-set tiles_width [expr {4 * $tile_width + 3 * $tile_channel}]
+set tile_step   [expr {floor(($tile_width + $tile_channel) / $site_width + 1e-6) * $site_width}]
+set tiles_width [expr {3 * $tile_step + $tile_width}]
 set side_margin [snap [expr {($die_width - $tiles_width) / 2}] $site_width]
 if {$side_margin < $core_margin} {
   error "four tiles need [format %.2f $tiles_width] um of the [format %.2f $die_width] um die"
 }
-puts [format "top floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, side margin %.3f um" \
-        $die_width $die_height $tile_width $tile_height $side_margin]
+puts [format "top floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, channel %.3f um, side margin %.3f um" \
+        $die_width $die_height $tile_width $tile_height [expr {$tile_step - $tile_width}] $side_margin]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -73,7 +76,7 @@ set column_centres {}
 foreach inst $tiles {
   regexp $tile_pattern [$inst getName] -> index
   set column [expr {$index % 4}]
-  set x [snap [expr {$side_margin + $column * ($tile_width + $tile_channel)}] $site_width]
+  set x [expr {$side_margin + $column * $tile_step}]
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $x $lower_y] -orientation $tile_lower_orient -exact
     lappend column_centres [expr {$x + $tile_width / 2}]

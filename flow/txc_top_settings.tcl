@@ -9,26 +9,26 @@
 # The die is derived from the tile's outline: four tiles and three
 # channels across, two tile rows and the band up, with the side margins
 # chosen to make the die twice as wide as high.
-set die_aspect     2.0
-set edge_margin    8.0
-set tile_channel   12.0
-set band_height    66.0
-set core_margin    1.08
-set site_name      asap7sc7p5t
-set tap_cell       TAPCELL_ASAP7_75t_L
-set tap_distance   25
-set row_min_width  14.0
+set die_aspect    2.0
+set edge_margin   8.0
+set tile_channel  12.0
+set band_height   66.0
+set core_margin   1.08
+set site_name     asap7sc7p5t
+set tap_cell      TAPCELL_ASAP7_75t_L
+set tap_distance  25
+set row_min_width 14.0
 
 # tiles k = 0..3 west to east in the lower row, k + 4 above tile k
-set tile_master    txc_tile
-set tile_pattern   {^u_tile([0-7])$}
+set tile_master       txc_tile
+set tile_pattern      {^u_tile([0-7])$}
 set tile_lower_orient R0
 set tile_upper_orient MX
 
 # Tiles keep rows out of the channels, so no short row goes without a
 # tap; the band's rows start one micron from the tile edges.
-set tile_halo_x    6.0
-set tile_halo_y    1.0
+set tile_halo_x 6.0
+set tile_halo_y 1.0
 
 # ======================================================================
 # Macros in the band
@@ -37,30 +37,88 @@ set tile_halo_y    1.0
 # Tables k and k + 4 stand in one column at tile k's pin-edge centre,
 # row buffers in facing pairs that share a pin channel between the
 # columns, three in the last gap.
-set table_master   fakeregfile_64x64
-set table_pattern  {gen_table_port\[([0-7])\]}
-set table_orient   R0
-set buffer_master  fakeram_256x64
-set buffer_pattern {gen_row_buffer\[([0-6])\]}
-set buffer_gaps    {2 2 3}
-set buffer_channel 10.0
-set macro_halo     2.0
+set table_master       fakeregfile_64x64
+set table_pattern      {gen_table_port\[([0-7])\]}
+set table_orient       R0
+set buffer_master      fakeram_256x64
+set buffer_pattern     {gen_row_buffer\[([0-6])\]}
+set buffer_gaps        {2 2 3}
+set buffer_channel     10.0
+set macro_halo         2.0
 set macro_orientations {R0 MY}
 
 # ======================================================================
 # Pins
 # ======================================================================
 
-set pin_layer      M5
-set pin_size       {0.024 0.48}
-set pin_pitch      0.096
+set pin_layer  M5
+set pin_size   {0.024 0.48}
+set pin_pitch  0.096
 set south_pins {clk rst_n tap_valid tap_pkt tap_last tap_data scan_en scan_in}
 set north_pins {res_valid res_pkt res_last res_data scan_out}
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+# M8 and M9 carry the grid and its pins. Band cells hang on M1 and M2
+# rails joined to M8 by M5 straps, the memories' M4 pins by denser M5
+# straps, and the tiles' M6 pins by M7 straps that cross every pin of
+# both rows whatever the mirroring.
+set grid_layers           {M8 M9}
+set grid_pin_layer        M9
+set grid_rail_width       0.018
+set grid_m5_width         0.12
+set grid_m5_spacing       0.072
+set grid_m5_pitch         5.4
+set grid_m5_offset        1.35
+set grid_memory_m5_pitch  1.08
+set grid_memory_m5_offset 0.36
+set grid_tile_m7_width    0.544
+set grid_tile_m7_spacing  0.96
+set grid_tile_m7_pitch    8.64
+set grid_tile_m7_offset   2.16
+set grid_top_width        1.6
+set grid_top_spacing      1.1
+set grid_top_pitch        5.4
+set grid_top_offset       2.7
+
+# Via arrays at these cut pitches keep to the V5 to V8 spacing rules,
+# which pdngen's default arrays break.
+set grid_cut_pitch    0.078
+set grid_m9_cut_pitch 0.114
 
 # ======================================================================
 # Routing
 # ======================================================================
 
-set signal_layers  {M2 M7}
-set clock_layers   {M2 M7}
-set grid_layers    {M8 M9}
+set signal_layers {M2 M7}
+set clock_layers  {M2 M7}
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+# Top chain k runs through one eighth of the top's flops, then a lockup
+# latch, then tile k, whose four chains the RTL joins in order.
+set scan_chains       8
+set scan_enable       scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$}
+set scan_flop_twin    {SDFHx\1_ASAP7_75t_\2}
+set scan_port_buffer  BUFx2_ASAP7_75t_L
+set scan_lockup_cell  DLLx1_ASAP7_75t_L
+set scan_band_rows    4
+set tile_scan_in      {scan_in[0]}
+set tile_scan_out     {scan_out[3]}
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+set place_density 0.6
+set place_seed    1
+set dont_use_cells {
+  *_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*
+}

@@ -25,6 +25,25 @@ set targets {
     grid_top_layer   M6
     scan_tree_fanout 64
   }
+  txc_top {
+    aspect_exact     2.0
+    pin_sides {
+      south {clk rst_n tap_valid tap_pkt tap_last tap_data scan_en scan_in}
+      north {res_valid res_pkt res_last res_data scan_out}
+    }
+    tile_master      txc_tile
+    tile_count       8
+    tile_orients     {R0 MX}
+    channel_max      12.0
+    macro_count      15
+    macro_orients    {R0 MY}
+    macro_halo       2.0
+    lockup_pattern   {^DLLx[0-9]+_ASAP7_75t_}
+    scan_chains      8
+    grid_layers      {M8 M9}
+    grid_top_layer   M9
+    scan_tree_fanout 64
+  }
 }
 
 set level $::env(LEVEL)
@@ -85,32 +104,39 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set placed_utilization [expr {$cell_area / $core_area}]
-set want [dict get $target utilization]
-result "utilization setting" [expr {abs($utilization - $want) < 1e-6}] \
-  [format "%.3f, target %.3f" $utilization $want]
-result "utilization placed" \
-  [expr {$placed_utilization >= $want - 0.01 && $placed_utilization <= $want + [dict get $target utilization_gain]}] \
-  [format "%.3f, allowed %.3f to %.3f" $placed_utilization [expr {$want - 0.01}] [expr {$want + [dict get $target utilization_gain]}]]
-
 set die_width  [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
-set aspect_setting [expr {max($aspect_ratio, 1.0 / $aspect_ratio)}]
-result "aspect setting" [expr {$aspect_setting <= [dict get $target aspect_max] + 1e-3}] \
-  [format "%.3f:1, at most %.1f:1" $aspect_setting [dict get $target aspect_max]]
-result "aspect placed" [expr {$aspect <= [dict get $target aspect_max] + 1e-3}] \
-  [format "%.3f x %.3f um, %.3f:1" $die_width $die_height $aspect]
+
+if {[dict exists $target utilization]} {
+  set placed_utilization [expr {$cell_area / $core_area}]
+  set want [dict get $target utilization]
+  result "utilization setting" [expr {abs($utilization - $want) < 1e-6}] \
+    [format "%.3f, target %.3f" $utilization $want]
+  result "utilization placed" \
+    [expr {$placed_utilization >= $want - 0.01 && $placed_utilization <= $want + [dict get $target utilization_gain]}] \
+    [format "%.3f, allowed %.3f to %.3f" $placed_utilization [expr {$want - 0.01}] [expr {$want + [dict get $target utilization_gain]}]]
+}
+
+if {[dict exists $target aspect_max]} {
+  set aspect_setting [expr {max($aspect_ratio, 1.0 / $aspect_ratio)}]
+  result "aspect setting" [expr {$aspect_setting <= [dict get $target aspect_max] + 1e-3}] \
+    [format "%.3f:1, at most %.1f:1" $aspect_setting [dict get $target aspect_max]]
+  result "aspect placed" [expr {$aspect <= [dict get $target aspect_max] + 1e-3}] \
+    [format "%.3f x %.3f um, %.3f:1" $die_width $die_height $aspect]
+}
+
+# The top's die is a rectangle of exactly the given aspect, wider than high.
+if {[dict exists $target aspect_exact]} {
+  set want [dict get $target aspect_exact]
+  result "aspect setting" [expr {abs($die_aspect - $want) < 1e-6}] [format "%.3f:1, target %.1f:1" $die_aspect $want]
+  result "aspect placed" [expr {$die_width > $die_height && abs($aspect - $want) < 1e-3}] \
+    [format "%.3f x %.3f um, %.4f:1" $die_width $die_height $aspect]
+}
 
 # ======================================================================
 # Pins
 # ======================================================================
-
-set edge [dict get $target pin_edge]
-result "pin edge setting" [expr {$pin_edge eq $edge}] "$pin_edge, target $edge"
-set long_edge [expr {$die_width >= $die_height ? "north south" : "east west"}]
-result "pin edge is long" [expr {!([dict get $target pin_edge_long]) || $edge in $long_edge}] \
-  "long edges are $long_edge"
 
 proc on_edge {box die side} {
   switch $side {
@@ -121,60 +147,119 @@ proc on_edge {box die side} {
   }
 }
 
-set off_edge {}
-set wrong_layer {}
-set pin_positions {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set name [$bterm getName]
-  set bpins [$bterm getBPins]
-  if {![llength $bpins]} {
-    lappend off_edge $name
-    continue
-  }
-  set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  if {![on_edge $box $die $pin_edge]} {
-    lappend off_edge $name
-  }
-  if {[[$box getTechLayer] getName] ne $pin_layer} {
-    lappend wrong_layer $name
-  }
-  regsub {\[[0-9]+\]$} $name {} port
-  set position [expr {$pin_edge in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-  dict lappend pin_positions $port $position
-}
-result "pins on $pin_edge edge" [expr {![llength $off_edge]}] \
-  [expr {[llength $off_edge] ? "off: [lrange $off_edge 0 5]" : "[llength [$block getBTerms]] ports"}]
-result "pin layer" [expr {![llength $wrong_layer]}] \
-  [expr {[llength $wrong_layer] ? "not on $pin_layer: [lrange $wrong_layer 0 5]" : $pin_layer}]
+if {[dict exists $target pin_edge]} {
+  set edge [dict get $target pin_edge]
+  result "pin edge setting" [expr {$pin_edge eq $edge}] "$pin_edge, target $edge"
+  set long_edge [expr {$die_width >= $die_height ? "north south" : "east west"}]
+  result "pin edge is long" [expr {!([dict get $target pin_edge_long]) || $edge in $long_edge}] \
+    "long edges are $long_edge"
 
-# groups follow the settings' order without overlap
-set previous_end -1
-set previous_port ""
-set order_faults {}
-foreach port $pin_order {
-  if {![dict exists $pin_positions $port]} {
-    lappend order_faults "$port has no pin"
-    continue
+  set off_edge {}
+  set wrong_layer {}
+  set pin_positions {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+      lappend off_edge $name
+      continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {![on_edge $box $die $pin_edge]} {
+      lappend off_edge $name
+    }
+    if {[[$box getTechLayer] getName] ne $pin_layer} {
+      lappend wrong_layer $name
+    }
+    regsub {\[[0-9]+\]$} $name {} port
+    set position [expr {$pin_edge in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    dict lappend pin_positions $port $position
   }
-  set positions [lsort -integer [dict get $pin_positions $port]]
-  if {[lindex $positions 0] <= $previous_end} {
-    lappend order_faults "$port starts before $previous_port ends"
+  result "pins on $pin_edge edge" [expr {![llength $off_edge]}] \
+    [expr {[llength $off_edge] ? "off: [lrange $off_edge 0 5]" : "[llength [$block getBTerms]] ports"}]
+  result "pin layer" [expr {![llength $wrong_layer]}] \
+    [expr {[llength $wrong_layer] ? "not on $pin_layer: [lrange $wrong_layer 0 5]" : $pin_layer}]
+
+  # groups follow the settings' order without overlap
+  set previous_end -1
+  set previous_port ""
+  set order_faults {}
+  foreach port $pin_order {
+    if {![dict exists $pin_positions $port]} {
+      lappend order_faults "$port has no pin"
+      continue
+    }
+    set positions [lsort -integer [dict get $pin_positions $port]]
+    if {[lindex $positions 0] <= $previous_end} {
+      lappend order_faults "$port starts before $previous_port ends"
+    }
+    set previous_end [lindex $positions end]
+    set previous_port $port
   }
-  set previous_end [lindex $positions end]
-  set previous_port $port
+  foreach port [dict keys $pin_positions] {
+    if {$port ni $pin_order} {
+      lappend order_faults "$port is not in the pin order"
+    }
+  }
+  result "pin order" [expr {![llength $order_faults]}] \
+    [expr {[llength $order_faults] ? [join [lrange $order_faults 0 3] "; "] : "[llength $pin_order] groups in order"}]
 }
-foreach port [dict keys $pin_positions] {
-  if {$port ni $pin_order} {
-    lappend order_faults "$port is not in the pin order"
+
+# Each port of the top lies on the side that the target names for it,
+# and the settings list it there.
+if {[dict exists $target pin_sides]} {
+  set side_faults {}
+  set wrong_layer {}
+  set port_count 0
+  set sides [dict get $target pin_sides]
+  foreach {side ports} $sides {
+    set listed [expr {$side eq "south" ? $south_pins : $north_pins}]
+    if {[lsort $listed] ne [lsort $ports]} {
+      lappend side_faults "settings put {$listed} on the $side edge"
+    }
   }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    regsub {\[[0-9]+\]$} $name {} port
+    set side ""
+    foreach {edge ports} $sides {
+      if {$port in $ports} {
+        set side $edge
+      }
+    }
+    set bpins [$bterm getBPins]
+    if {$side eq "" || ![llength $bpins]} {
+      lappend side_faults "$name has no side"
+      continue
+    }
+    incr port_count
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {![on_edge $box $die $side]} {
+      lappend side_faults "$name is off the $side edge"
+    }
+    if {[[$box getTechLayer] getName] ne $pin_layer} {
+      lappend wrong_layer $name
+    }
+  }
+  result "pin sides" [expr {![llength $side_faults]}] \
+    [expr {[llength $side_faults] ? [join [lrange $side_faults 0 3] "; "] : "$port_count ports, [join [dict keys $sides] { and }] as named"}]
+  result "pin layer" [expr {![llength $wrong_layer]}] \
+    [expr {[llength $wrong_layer] ? "not on $pin_layer: [lrange $wrong_layer 0 5]" : $pin_layer}]
 }
-result "pin order" [expr {![llength $order_faults]}] \
-  [expr {[llength $order_faults] ? [join [lrange $order_faults 0 3] "; "] : "[llength $pin_order] groups in order"}]
 
 # ======================================================================
 # Macros and keep-outs
 # ======================================================================
+
+# Hardened tiles are checked apart from the memories.
+set tiles {}
+if {[dict exists $target tile_master]} {
+  set tile_master [dict get $target tile_master]
+  set tiles  [lmap inst $macros { if {[[$inst getMaster] getName] ne $tile_master} continue; set inst }]
+  set macros [lmap inst $macros { if {[[$inst getMaster] getName] eq $tile_master} continue; set inst }]
+}
 
 result "macro count" [expr {[llength $macros] == [dict get $target macro_count]}] \
   "[llength $macros], target [dict get $target macro_count]"
@@ -195,6 +280,88 @@ set halo_faults [lmap inst $macros {
 result "macro halos" [expr {![llength $halo_faults]}] \
   [expr {[llength $halo_faults] ? "short: [lrange $halo_faults 0 3]" : "[llength $macros] macros, at least [dict get $target macro_halo] um"}]
 
+# Tiles stand in two rows, the lower one R0 and the upper one MX, so
+# that every signal pin faces the band between them, and the plain
+# channels between neighbours in a row are no wider than the target.
+if {[dict exists $target tile_count]} {
+  set by_index {}
+  foreach inst $tiles {
+    if {![regexp $tile_pattern [$inst getName] -> index]} {
+      lappend by_index bad [$inst getName]
+      continue
+    }
+    dict set by_index $index $inst
+  }
+  set row_size [expr {[dict get $target tile_count] / 2}]
+  result "tile count" [expr {[llength $tiles] == [dict get $target tile_count] && [dict size $by_index] == [llength $tiles]}] \
+    "[llength $tiles], target [dict get $target tile_count]"
+  lassign [dict get $target tile_orients] lower_orient upper_orient
+  result "tile orientation setting" [expr {$tile_lower_orient eq $lower_orient && $tile_upper_orient eq $upper_orient}] \
+    "lower $tile_lower_orient, upper $tile_upper_orient, target $lower_orient and $upper_orient"
+
+  set orient_faults {}
+  set facing_faults {}
+  foreach {index inst} $by_index {
+    if {$index eq "bad"} continue
+    set lower [expr {$index < $row_size}]
+    set want [expr {$lower ? $lower_orient : $upper_orient}]
+    if {[$inst getOrient] ne $want} {
+      lappend orient_faults "[$inst getName] [$inst getOrient]"
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin_box [$iterm getBBox]
+      if {$lower ? [$pin_box yMax] != [$box yMax] : [$pin_box yMin] != [$box yMin]} {
+        lappend facing_faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  result "tile orientation" [expr {![llength $orient_faults]}] \
+    [expr {[llength $orient_faults] ? [lrange $orient_faults 0 3] : "lower row $lower_orient, upper row $upper_orient"}]
+  result "tile pins face the band" [expr {![llength $facing_faults]}] \
+    [expr {[llength $facing_faults] ? "not on the band edge: [lrange $facing_faults 0 3]" : "every signal pin"}]
+
+  set channel_faults {}
+  set widths {}
+  set band {}
+  for {set row 0} {$row < 2} {incr row} {
+    set row_tiles {}
+    for {set column 0} {$column < $row_size} {incr column} {
+      set index [expr {$row * $row_size + $column}]
+      if {[dict exists $by_index $index]} {
+        lappend row_tiles [[dict get $by_index $index] getBBox]
+      }
+    }
+    if {[llength $row_tiles] != $row_size} {
+      lappend channel_faults "row $row has [llength $row_tiles] tiles"
+      continue
+    }
+    lappend band [expr {$row ? [tcl::mathfunc::min {*}[lmap box $row_tiles { $box yMin }]] : [tcl::mathfunc::max {*}[lmap box $row_tiles { $box yMax }]]}]
+    for {set column 1} {$column < $row_size} {incr column} {
+      set width [expr {double([[lindex $row_tiles $column] xMin] - [[lindex $row_tiles $column-1] xMax]) / $dbu}]
+      lappend widths [format %.3f $width]
+      if {$width <= 0 || $width > [dict get $target channel_max] + 1e-6} {
+        lappend channel_faults [format "row %d channel %d is %.3f um" $row $column $width]
+      }
+    }
+  }
+  result "tile channels" [expr {![llength $channel_faults]}] \
+    [expr {[llength $channel_faults] ? [join [lrange $channel_faults 0 3] "; "] : "[lsort -unique $widths] um, at most [dict get $target channel_max] um"}]
+
+  # memories in the band between the rows
+  if {[llength $band] == 2} {
+    lassign $band band_bottom band_top
+    set outside [lmap inst $macros {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} continue
+      $inst getName
+    }]
+    result "memories in the band" [expr {![llength $outside]}] \
+      [expr {[llength $outside] ? "outside: [lrange $outside 0 3]" : [format "%.3f to %.3f um" [expr {double($band_bottom) / $dbu}] [expr {double($band_top) / $dbu}]]}]
+  }
+}
+
 # ======================================================================
 # Scan chains
 # ======================================================================
@@ -210,8 +377,10 @@ proc is_inverter {inst} {
 }
 
 # Loads that a net reaches through buffers and inverters: scan inputs
-# and ports.
+# of flops, data inputs of lockup latches, scan inputs of tiles, and
+# ports.
 proc scan_loads {net} {
+  global target
   set found {}
   if {$net eq "NULL"} {
     return $found
@@ -224,14 +393,21 @@ proc scan_loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
     if {[is_repeater $inst]} {
       foreach iterm_out [$inst getITerms] {
         if {[$iterm_out isOutputSignal]} {
           lappend found {*}[scan_loads [$iterm_out getNet]]
         }
       }
-    } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+    } elseif {[is_scan_flop $inst] && $pin eq "SI"} {
       lappend found [list flop $inst]
+    } elseif {[dict exists $target lockup_pattern] && [regexp [dict get $target lockup_pattern] $master] && $pin eq "D"} {
+      lappend found [list latch $inst]
+    } elseif {[dict exists $target tile_master] && $master eq [dict get $target tile_master] &&
+              [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+      lappend found [list tile $inst $index]
     }
   }
   return $found
@@ -239,8 +415,10 @@ proc scan_loads {net} {
 
 set scan_flops [lmap inst [$block getInsts] { if {![is_scan_flop $inst]} continue; set inst }]
 set plain_flops [lmap inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![[$inst getMaster] isSequential] || [regexp {^(SDFH|ICG)x} $name]} continue
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || ![$master isSequential] || [regexp {^(SDFH|ICG)x} $name]} continue
+  if {[dict exists $target lockup_pattern] && [regexp [dict get $target lockup_pattern] $name]} continue
   set name
 }]
 result "flops with scan" [expr {![llength $plain_flops] && [llength $scan_flops]}] \
@@ -249,6 +427,10 @@ result "flops with scan" [expr {![llength $plain_flops] && [llength $scan_flops]
 set chain_count [dict get $target scan_chains]
 result "chain setting" [expr {$scan_chains == $chain_count}] "$scan_chains, target $chain_count"
 
+# Each chain is walked from its input port. A tile's chain j runs from
+# its scan_in[j] to its scan_out[j]. At the top, chain k runs through
+# its share of flops, one lockup latch on the clock of the share's last
+# flop, and then chains 0 up of tile k in order.
 set visited [dict create]
 set lengths {}
 set chain_faults {}
@@ -260,33 +442,76 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set loads [scan_loads [$in_bterm getNet]]
   set length 0
+  set latches {}
+  set tile_pins {}
+  set last_flop ""
   set end ""
   while {1} {
-    set flops [lmap load $loads { if {[lindex $load 0] ne "flop"} continue; lindex $load 1 }]
+    set steps [lmap load $loads { if {[lindex $load 0] eq "port"} continue; set load }]
     set ports [lmap load $loads { if {[lindex $load 0] ne "port"} continue; lindex $load 1 }]
-    if {[llength $flops] > 1} {
+    if {[llength $steps] > 1} {
       lappend chain_faults "chain $chain forks after $length flops"
       break
     }
-    if {![llength $flops]} {
+    if {![llength $steps]} {
       set end $ports
       break
     }
-    set inst [lindex $flops 0]
-    if {[dict exists $visited [$inst getName]]} {
+    lassign [lindex $steps 0] kind inst index
+    if {[dict exists $visited [$inst getName]] && $kind ne "tile"} {
       lappend chain_faults "chain $chain meets [$inst getName] again"
       break
     }
-    dict set visited [$inst getName] $chain
-    incr length
-    set loads [scan_loads [[$inst findITerm QN] getNet]]
+    switch $kind {
+      flop {
+        if {[llength $latches] || [llength $tile_pins]} {
+          lappend chain_faults "chain $chain has band flops after its latch"
+        }
+        dict set visited [$inst getName] $chain
+        incr length
+        set last_flop $inst
+        set loads [scan_loads [[$inst findITerm QN] getNet]]
+      }
+      latch {
+        dict set visited [$inst getName] $chain
+        if {$last_flop ne "" && [[$inst findITerm CLK] getNet] ne [[$last_flop findITerm CLK] getNet]} {
+          lappend chain_faults "[$inst getName] is not on the clock of [$last_flop getName]"
+        }
+        lappend latches [$inst getName]
+        set loads [scan_loads [[$inst findITerm Q] getNet]]
+      }
+      tile {
+        lappend tile_pins "[$inst getName]/$index"
+        if {[llength $tile_pins] > 16} {
+          lappend chain_faults "chain $chain loops through [$inst getName]"
+          break
+        }
+        set loads [scan_loads [[$inst findITerm "scan_out\[$index\]"] getNet]]
+      }
+    }
   }
   if {$end ne [list "$scan_out_port\[$chain\]"]} {
     lappend chain_faults "chain $chain ends at {$end}"
   }
+  if {[dict exists $target tile_master]} {
+    set tile_name [expr {[dict exists $by_index $chain] ? [[dict get $by_index $chain] getName] : "tile $chain"}]
+    set want_pins [lmap index {0 1 2 3} { format "%s/%d" $tile_name $index }]
+    if {$tile_pins ne $want_pins} {
+      lappend chain_faults "chain $chain passes tile chains {$tile_pins}"
+    }
+    if {[llength $latches] != 1 || ![llength $tile_pins]} {
+      lappend chain_faults "chain $chain has [llength $latches] lockup latches"
+    }
+  } elseif {[llength $latches] || [llength $tile_pins]} {
+    lappend chain_faults "chain $chain holds latches or tiles"
+  }
   lappend lengths $length
 }
-set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
+set unchained [expr {[llength $scan_flops] - [llength [lmap name [dict keys $visited] {
+  set inst [$block findInst $name]
+  if {![is_scan_flop $inst]} continue
+  set name
+}]]}]
 if {$unchained} {
   lappend chain_faults "$unchained scan flops on no chain"
 }
@@ -294,11 +519,20 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
   lappend chain_faults "lengths $lengths differ by more than one"
 }
 result "scan chains" [expr {![llength $chain_faults]}] \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] "; "] : "lengths $lengths"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] "; "] : "[expr {[llength $tiles] ? "band flops" : "lengths"}] $lengths"}]
 
 # scan enable tree
-# SE pins count where the port reaches them through buffers and an even
-# number of inverters.
+# SE pins, and the tiles' scan_en pins, count where the port reaches
+# them through buffers and an even number of inverters.
+proc is_enable_pin {iterm} {
+  global target
+  set pin [[$iterm getMTerm] getName]
+  if {$pin eq "SE"} {
+    return 1
+  }
+  expr {[dict exists $target tile_master] && $pin eq "scan_en" &&
+        [[[$iterm getInst] getMaster] getName] eq [dict get $target tile_master]}
+}
 proc count_enable {net inverted} {
   set counts {0 0}
   foreach iterm [$net getITerms] {
@@ -311,7 +545,7 @@ proc count_enable {net inverted} {
           set counts [lmap a $counts b [count_enable [$iterm_out getNet] $next] { expr {$a + $b} }]
         }
       }
-    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+    } elseif {[is_enable_pin $iterm]} {
       lset counts $inverted [expr {[lindex $counts $inverted] + 1}]
     }
   }
@@ -321,9 +555,10 @@ set enable_net [[$block findBTerm $scan_enable] getNet]
 set enable_fanout [llength [$enable_net getITerms]]
 lassign [count_enable $enable_net 0] enable_pins inverted_pins
 set se_pins [llength [lmap inst [$block getInsts] { if {[$inst findITerm SE] eq "NULL"} continue; set inst }]]
+incr se_pins [llength $tiles]
 result "scan enable tree" \
   [expr {$enable_fanout <= [dict get $target scan_tree_fanout] && $enable_pins == $se_pins && !$inverted_pins}] \
-  "port fanout $enable_fanout, $enable_pins of $se_pins SE pins reached, $inverted_pins inverted"
+  "port fanout $enable_fanout, $enable_pins of $se_pins enable pins reached, $inverted_pins inverted"
 
 # ======================================================================
 # Routing layers
@@ -364,6 +599,35 @@ foreach net [$block getNets] {
 }
 result "wires within layers" [expr {![llength $high_wires]}] \
   [expr {[llength $high_wires] ? "above limit: [lrange [lsort -unique $high_wires] 0 3]" : "signals to $routing_top, supplies to $grid_top"}]
+
+# The top's grid straps run on its own layers for both supplies.
+if {[dict exists $target grid_layers]} {
+  set want [dict get $target grid_layers]
+  result "grid layer setting" [expr {$grid_layers eq $want}] "$grid_layers, target $want"
+  set grid_faults {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend grid_faults "no net $name"
+      continue
+    }
+    set layers {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict set layers [[$box getTechLayer] getName] 1
+        }
+      }
+    }
+    foreach layer $want {
+      if {![dict exists $layers $layer]} {
+        lappend grid_faults "$name has no straps on $layer"
+      }
+    }
+  }
+  result "grid straps" [expr {![llength $grid_faults]}] \
+    [expr {[llength $grid_faults] ? [join $grid_faults "; "] : "VDD and VSS on [join $want { and }]"}]
+}
 
 # ======================================================================
 # Verdict
