@@ -1,0 +1,23 @@
+.. ----------------------------------------------------------------------
+.. index.rst: table of implementation runs
+.. ----------------------------------------------------------------------
+
+=================
+Run table
+=================
+
+1. Runs
+=======
+
+Every run that decided something has a record beside this table. Slack is at
+SS, 0.63 V, 100 C in the functional mode with 5% OCV and 30 ps setup
+uncertainty, hold at FF with 8 ps. Overflow and DRC are blank where the run
+did not reach global or detailed routing. The runs are listed below.
+
+===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
+Run   Level      Stage reached   WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Record
+===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
+R1    txc_tile   synthesis       +5         0                                         see record   r1_first_synthesis.rst
+R2    txc_tile   placement       +46.1      0          +24.3 (SS)                     2,873.0      r2_tile_placement.rst
+R3    txc_top    placement       +26.7      0          -17.6                          2,129.9      r3_top_placement.rst
+===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
