@@ -11,22 +11,59 @@
     "rtl/txc_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "txc_tb",
-    "files": ["tb/txc_model.sv", "tb/txc_tb.sv"],
+    "files": [
+      "tb/txc_model.sv",
+      "tb/txc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=same_segment", "+test=boundaries", "+test=packets",
-                 "+test=statistics", "+test=reset", "+test=idle"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_segment",
+      "+test=boundaries",
+      "+test=packets",
+      "+test=statistics",
+      "+test=reset",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/txc_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64", "txc_tile"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "txc_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/txc_top_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/txc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -7,24 +7,60 @@
     "rtl/txc_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "txc_tb",
-    "files": ["rtl/txc_row_buffer.sv", "rtl/txc_segment_table.sv", "rtl/txc_top_*.sv", "rtl/txc_top.sv",
-              "tb/txc_model.sv", "tb/txc_tb.sv"],
+    "files": [
+      "rtl/txc_row_buffer.sv",
+      "rtl/txc_segment_table.sv",
+      "rtl/txc_top_*.sv",
+      "rtl/txc_top.sv",
+      "tb/txc_model.sv",
+      "tb/txc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload", "+test=same_segment", "+test=boundaries", "+test=packets",
-                 "+test=statistics", "+test=reset", "+test=idle"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_segment",
+      "+test=boundaries",
+      "+test=packets",
+      "+test=statistics",
+      "+test=reset",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/txc_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/txc_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/txc_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

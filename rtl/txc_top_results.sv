@@ -87,15 +87,20 @@ module txc_top_results
   // Result register
   // ----------------------------------------------------------------------
 
+  logic [39:0] result_word;
+
   always_ff @(posedge gated_clk) begin
     if (pixel_result) begin
-      res_data <= lanes;
+      result_word <= lanes;
     end else if (statistics_valid) begin
-      res_data <= statistics_word;
+      result_word <= statistics_word;
     end else if (status_sent) begin
-      res_data <= {WORD_STATUS, 6'd0, status_counters};
+      result_word <= {WORD_STATUS, 6'd0, status_counters};
     end
   end
+
+  // the word register is gated, so clear the port between words
+  assign res_data = result_word & {40{res_valid}};
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
