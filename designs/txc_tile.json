@@ -42,7 +42,8 @@
       "+test=reset",
       "+test=idle",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=segments"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,6 +21,7 @@ runs=(
   "+test=idle"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=segments"
 )
 
 # file list complete

@@ -496,6 +496,8 @@ package txc_bench_pkg;
     localparam int PATTERN_STEP    = 2;
     localparam int PATTERN_CASE_A  = 3;
     localparam int PATTERN_BLOCKS  = 4;
+    localparam int PATTERN_SWEEP   = 5;
+    localparam int PATTERN_FLAT    = 6;
 
     localparam int DIFF_RANDOM  = 0;
     localparam int DIFF_FIXED   = 1;
@@ -503,9 +505,17 @@ package txc_bench_pkg;
     localparam int DIFF_EXTREME = 3;
     localparam int DIFF_CASE_A  = 4;
     localparam int DIFF_PROBE   = 5;
+    localparam int DIFF_SIGNS   = 6;
+    localparam int DIFF_SEGMENT = 7;
+    localparam int DIFF_HEAVY   = 8;
 
     localparam int STEP_POSITION = 123;
     localparam int CASE_A_SPLIT  = 205;
+
+    // sweep image: column blocks of rising amplitude, one per variance bin
+    localparam int SWEEP_WIDTH = 15;
+    localparam int SWEEP_STEP  = 8;
+    localparam int SWEEP_BINS  = VAR_EDGES + 1;
 
     int texture_amplitude [8] = '{0, 2, 5, 10, 20, 40, 70, 127};
 
@@ -529,7 +539,19 @@ package txc_bench_pkg;
       return clamp_pixel(base + random_range(-amplitude, amplitude));
     endfunction
 
+    // Lane k starts its blocks k bins further on, so every tile sees all
+    // bins in another order.
+    function int sweep_bin(int k, int x);
+      return (x / SWEEP_WIDTH + k) % SWEEP_BINS;
+    endfunction
+
+    // segment of variance bin v in tile k, a different permutation per tile
+    function int sweep_segment(int k, int v);
+      return (7 * v + 3 * k + 1) % 16;
+    endfunction
+
     function int lane_pixel(int k, int y, int x);
+      int amplitude;
       case (pattern)
         PATTERN_STRIPES: return (y % 2 == 1) ? 255 : 0;
         PATTERN_STEP:    return (x >= STEP_POSITION) ? 255 : 0;
@@ -542,6 +564,11 @@ package txc_bench_pkg;
           if (x < 150) return 100;
           return texture_pixel(k, y, x);
         end
+        PATTERN_SWEEP: begin
+          amplitude = SWEEP_STEP * sweep_bin(k, x);
+          return ((x + y) % 2 == 0) ? 128 + amplitude : 128 - amplitude;
+        end
+        PATTERN_FLAT:    return 128;
         default:         return texture_pixel(k, y, x);
       endcase
     endfunction
@@ -558,6 +585,7 @@ package txc_bench_pkg;
 
     function int lane_diff(int k, int y, int x);
       int extremes [5] = '{-256, 255, -255, 254, 0};
+      int segment;
       case (diff_mode)
         DIFF_FIXED:   return diff_value;
         DIFF_WIDE:    return random_range(-256, 255);
@@ -572,6 +600,19 @@ package txc_bench_pkg;
         DIFF_PROBE: begin
           if (case_a_window(k, y, x)) return probe_diff[probe_index % 6];
           return random_range(-30, 30);
+        end
+        // sweep differences follow the segment of the window centre
+        DIFF_SIGNS: begin
+          segment = sweep_segment(k, sweep_bin(k, x - 3));
+          return (random32() % 16 < segment) ? -256 : 255;
+        end
+        DIFF_SEGMENT: begin
+          segment = sweep_segment(k, sweep_bin(k, x - 3));
+          return clamp_diff(24 * segment - 180 + random_range(-20 - 6 * segment, 20 + 6 * segment));
+        end
+        DIFF_HEAVY: begin
+          if (random32() % 2 == 0) return diff_value;
+          return (diff_value < 0) ? diff_value + 1 : diff_value - 1;
         end
         default: begin
           if (random32() % 32 == 0) return random_range(-256, 255);
@@ -814,6 +855,27 @@ package txc_bench_pkg;
     task fill_tables(logic [7:0] mask, int segment);
       for (int r = 0; r < 64; r++) begin
         table_write(mask, r, fill_row(segment));
+      end
+    endtask
+
+    // A sweep block is a checkerboard of 128 + A and 128 - A with A = 8 x bin,
+    // so a window inside one block has V = 49 x S2 - S1^2 = 2400 x A^2 whatever
+    // its phase. Variance edge i sits at A = 8 x i + 4, halfway between bins,
+    // which puts bin j at v = j. Contrast and homogeneity edges keep their
+    // reset value, so code[9:6] = v and table row r serves bin r / 4.
+    task sweep_edges();
+      longint amplitude;
+      for (int i = 0; i < VAR_EDGES; i++) begin
+        amplitude = SWEEP_STEP * i + SWEEP_STEP / 2;
+        cfg_write(8'hFF, ADDR_VAR_EDGE + 8'(i), 32'(2400 * amplitude * amplitude));
+      end
+    endtask
+
+    task sweep_tables();
+      for (int k = 0; k < TAPS; k++) begin
+        for (int r = 0; r < 64; r++) begin
+          table_write(8'(1 << k), r, fill_row(sweep_segment(k, r / 4)));
+        end
       end
     endtask
 
@@ -1347,6 +1409,78 @@ package txc_bench_pkg;
       wait_quiet();
     endtask
 
+    // Swath that must leave at least sumsq_floor, and one window, in segment
+    // sweep_segment(k, v) of every tile k, for every bin v or for one bin.
+    task covered_swath(int lines, int bin, longint sumsq_floor);
+      int     segment;
+      int     pairs;
+      longint least_count;
+      longint least_sumsq;
+      swath_start();
+      send_lines(lines);
+      pairs       = 0;
+      least_count = -1;
+      least_sumsq = -1;
+      for (int k = 0; k < TAPS; k++) begin
+        for (int v = 0; v < SWEEP_BINS; v++) begin
+          segment = sweep_segment(k, v);
+          if ((bin >= 0 && v != bin) || segment >= SEGMENTS) continue;
+          if (model.seg_count[k][segment] == 0 || model.seg_sumsq[k][segment] < sumsq_floor) begin
+            fail($sformatf("swath left tile %0d segment %0d with count %0d and sumsq %0d, needs %0d",
+                           k, segment, model.seg_count[k][segment], model.seg_sumsq[k][segment],
+                           sumsq_floor));
+          end
+          if (least_count < 0 || model.seg_count[k][segment] < least_count) begin
+            least_count = model.seg_count[k][segment];
+          end
+          if (least_sumsq < 0 || model.seg_sumsq[k][segment] < least_sumsq) begin
+            least_sumsq = model.seg_sumsq[k][segment];
+          end
+          pairs++;
+        end
+      end
+      $display("bench: swath of %0d lines filled %0d tile segments, least count %0d, least sumsq %0d",
+               lines, pairs, least_count, least_sumsq);
+      swath_end();
+      hand_lines_valid = 1'b1;
+      hand_lines       = lines;
+    endtask
+
+    // every tile fills every segment, which is read, cleared and read again
+    task run_segments();
+      sweep_tables();
+      sweep_edges();
+      cfg_write(8'h00, ADDR_LIMIT_SCALE, 32'd24);
+
+      // full-scale differences take the sumsq of every pair past bit 23
+      pattern   = PATTERN_SWEEP;
+      diff_mode = DIFF_SIGNS;
+      covered_swath(21, -1, 64'd1 << 23);
+      wait_quiet();
+
+      // new content in every pair, flagged against the published limits
+      diff_mode = DIFF_SEGMENT;
+      covered_swath(10, -1, 0);
+      wait_quiet();
+      covered_swath(8, -1, 0);
+      wait_quiet();
+
+      // one segment per tile past bit 27 of sumsq, at v = 0 and at v = 15
+      pattern    = PATTERN_FLAT;
+      diff_mode  = DIFF_HEAVY;
+      diff_value = -256;
+      covered_swath(15, 0, 64'd1 << 27);
+      wait_quiet();
+      for (int i = 0; i < VAR_EDGES; i++) cfg_write(8'hFF, ADDR_VAR_EDGE + 8'(i), 32'd0);
+      diff_value = 255;
+      covered_swath(15, SWEEP_BINS - 1, 64'd1 << 27);
+      wait_quiet();
+
+      // a swath without lines reads every entry cleared
+      swath(0);
+      wait_quiet();
+    endtask
+
     // configuration, one swath, then exactly 10,000 idle cycles
     task run_idle();
       real start_ns;
@@ -1485,6 +1619,7 @@ package txc_bench_pkg;
         "statistics":   run_statistics();
         "reset":        run_reset();
         "idle":         run_idle();
+        "segments":     run_segments();
         "random":       run_random();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
