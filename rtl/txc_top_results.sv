@@ -114,7 +114,9 @@ module txc_top_results
   // Checks
   // ----------------------------------------------------------------------
 
-  tile_lockstep: assert property (@(posedge clk) disable iff (!reset_n) flag_valid == {TAPS{flag_valid[0]}});
-  statistics_apart: assert property (@(posedge clk) disable iff (!reset_n) !(pixel_result && statistics_valid));
+  // The reset register starts unknown, so the pin's own level also holds
+  // the checks off until the first reset has reached every tile.
+  tile_lockstep: assert property (@(posedge clk) disable iff (!rst_n || !reset_n) flag_valid == {TAPS{flag_valid[0]}});
+  statistics_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(pixel_result && statistics_valid));
 
 endmodule

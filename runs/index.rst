@@ -20,4 +20,5 @@ Run   Level      Stage reached   WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC
 R1    txc_tile   synthesis       +5         0                                         see record   r1_first_synthesis.rst
 R2    txc_tile   placement       +46.1      0          +24.3 (SS)                     2,873.0      r2_tile_placement.rst
 R3    txc_top    placement       +26.7      0          -17.6                          2,129.9      r3_top_placement.rst
+R4    txc_top    bench mutants                                                                     r4_mutants.rst
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================

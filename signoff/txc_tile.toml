@@ -67,3 +67,12 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the widest configuration register has 28 bits, and a write ignores the bits above it"
