@@ -31,19 +31,19 @@ The findings are listed below.
      - serious
      - Configuration and table packets are refused, and counted, during a drain wait of `LATENCY` + 3 cycles after `SWATH_END`.
      - bench `packets`
-     - open
+     - closed
    * - DR-2
      - Horizontal sums over seven column pairs add a pair that joins the end of one line to the start of the next.
      - serious
      - Horizontal contrast and homogeneity add the six newest pair terms only.
      - bench `boundaries`
-     - open
+     - closed
    * - DR-3
      - The feeder's gate, enabled from the registered tap valid, opens one edge late, so a `SWATH_START` after a long idle loses its clear.
      - serious
      - Each enable register loads the port valid in the same edge as the input register.
      - bench `boundaries`
-     - open
+     - closed
    * - DR-4
      - A tile whose gate is closed never sees a reset, and keeps old means, limits and counts.
      - serious
@@ -55,25 +55,25 @@ The findings are listed below.
      - minor
      - The engine copies `LIMIT_SCALE` and `LIMIT_FLOOR` when it starts.
      - bench `statistics`
-     - open
+     - closed
    * - DR-6
      - A packet inside a line leaves a cycle without a column, which shifts the window if terms move every clock.
      - minor
      - Column terms advance only on a valid column.
      - bench `boundaries`
-     - open
+     - closed
    * - DR-7
      - Lines 0 to 5 read row buffers that hold the previous swath, and update the statistics.
      - minor
      - `col_win` travels with the column and alone enables the flag and the update.
      - bench `workload`
-     - open
+     - closed
    * - DR-8
      - A gated result register leaves `res_valid` set after the last result.
      - minor
      - The output valid bits run ungated.
      - assertion in every bench run
-     - open
+     - closed
    * - DR-9
      - Macro power counts twice in the static drop.
      - minor
@@ -96,8 +96,8 @@ The findings are listed below.
      - The update loop takes about 880 ps with setup and derate, not 700 ps.
      - minor
      - The budget is restated, and SLVT stays available on the loop.
-     - tile placed timing
-     - open
+     - tile placed timing, run R2
+     - closed
    * - DR-13
      - Nearly every macro input needs a hold buffer at FF.
      - minor
@@ -109,16 +109,16 @@ The findings are listed below.
      - serious
      - The engine computes floor(R / N) with R = Q - 2 x mean x S + N x mean^2, which is exact up to its own truncation.
      - bench `statistics`
-     - open
+     - closed
    * - SR-2
      - A `SWATH_START` during a turnaround opens a swath whose first pixels are dropped as overrun, misaligning every line.
      - serious
      - A `SWATH_START` is accepted only in IDLE, and the refused swath's pixels and `SWATH_END` are refused too.
      - bench `statistics`
-     - open
+     - closed
    * - SR-3
      - A status word can fall between the words of a statistics packet.
      - minor
      - Packets never interleave, and a status word waits for the statistics packet's last word.
      - bench `statistics`
-     - open
+     - closed

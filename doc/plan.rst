@@ -158,6 +158,37 @@ for about 160 signals. Results leave the band through the upper middle channel
 to the north edge. Signals route to M7; M8 and M9 carry the top's grid, which
 drops to the tiles' M6 pins and to the macros' supply pins.
 
+4.3 Sizes
+---------
+
+The sizes below follow from the first synthesis and placement (runs R1 to R3).
+
+=============================== ===================================================================
+Item                            Derivation
+=============================== ===================================================================
+tile cell area                  2,873 um2 placed, scan flops included
+tile core                       2,873 / 0.597 = 4,810 um2, 84.834 x 56.700 um (1.50:1 at most)
+tile die                        86.994 x 58.860 um, a 1.08 um ring round the core
+top die height                  2 x 58.86 (tiles) + 66.0 (band) + 8.1 + 7.98 (edges) = 199.8 um
+top die width                   2 x 199.8 = 399.6 um
+tile step                       86.994 + 12 um, rounded down to the site grid: 98.982 um
+channel                         98.982 - 86.994 = 11.988 um
+band                            tables k and k+4 stacked: 2 x 28 um + halos, within 66 um
+=============================== ===================================================================
+
+4.4 Tile port budgets
+---------------------
+
+Every tile input is launched by a register of the top and every tile output is
+captured by one, so each path across the tile boundary is shared between the
+levels. Of the 1,000 ps period, 30 ps go to setup uncertainty. The top takes
+600 ps, which covers its register's clock-to-output and up to about 200 um of
+buffered band wiring, or the wiring and the setup of its capture register or
+table macro. The tile keeps 370 ps for its port buffer, the wire to the input or
+output register beside the north pins, and clock-to-output or setup. Both
+delays count from the mean clock arrival at the tile's registers, and the
+minimum delays are 0.
+
 5. Clocks, gating and scan
 ==========================
 
@@ -201,8 +232,8 @@ The starting budgets are given below.
 =============================== =====================================================
 Item                            Budget
 =============================== =====================================================
-tile cells, `SEGMENTS` = 16     about 25,000, of which the segment file about 9,500
-top cells                       about 16,000
+tile cells, `SEGMENTS` = 16     about 25,000 planned; 14,848 at first synthesis, 18,684 routed
+top cells                       about 16,000 planned; 8,467 at first synthesis, 17,826 routed
 setup at SS                     1,000 ps less 30 ps uncertainty, 5% derate
 hold at FF                      8 ps uncertainty, 5% derate
 macro timing                    10% derate on the typical-only macro views
