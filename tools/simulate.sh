@@ -26,6 +26,9 @@ done
 if [[ -n "${SIM_VCD:-}" ]]; then
   command+=(-vcd "$SIM_VCD")
 fi
+if [[ -n "${SIM_SAIF:-}" ]]; then
+  command+=(--activity "$SIM_SAIF")
+fi
 for plusarg in ${SIM_PLUSARGS:-}; do
   command+=("$plusarg")
 done
