@@ -23,8 +23,8 @@ while (( $# )); do
     --scope)    scope=$2; shift 2 ;;
     --sdc)      sdc=$2; shift 2 ;;
     --spef)     spefs+=("$2"); shift 2 ;;
-    --workload) workload_vcd=$2; workload_log=$3; shift 3 ;;
-    --idle)     idle_vcd=$2; idle_log=$3; shift 3 ;;
+    --workload) workload_activity=$2; workload_log=$3; shift 3 ;;
+    --idle)     idle_activity=$2; idle_log=$3; shift 3 ;;
     -*)         echo "check_idle_power: unknown option $1" >&2; exit 2 ;;
     *)          netlists+=("$1"); shift ;;
   esac
@@ -36,13 +36,13 @@ fail() {
 }
 
 [[ -n $design && -n $scope && -n $sdc ]] \
-  || fail "usage: check_idle_power.sh --design NAME --scope PATH --sdc FILE [--spef [PATH=]FILE ...] --workload VCD LOG --idle VCD LOG NETLIST ..."
+  || fail "usage: check_idle_power.sh --design NAME --scope PATH --sdc FILE [--spef [PATH=]FILE ...] --workload VCD|SAIF LOG --idle VCD LOG NETLIST ..."
 (( ${#netlists[@]} )) || fail "no netlist"
-[[ -n ${workload_vcd:-} && -n ${idle_vcd:-} ]] || fail "--workload and --idle are needed"
+[[ -n ${workload_activity:-} && -n ${idle_activity:-} ]] || fail "--workload and --idle are needed"
 for spef in "${spefs[@]}"; do
   [[ -s ${spef#*=} ]] || fail "missing ${spef#*=}"
 done
-for file in "$sdc" "$workload_vcd" "$workload_log" "$idle_vcd" "$idle_log" "${netlists[@]}"; do
+for file in "$sdc" "$workload_activity" "$workload_log" "$idle_activity" "$idle_log" "${netlists[@]}"; do
   [[ -s $file ]] || fail "missing $file"
 done
 
@@ -143,17 +143,22 @@ window() {
     }' "$input" > "$output"
 }
 
+# An activity file cannot be cut, so only a workload run that marks no
+# window may come as one.
+[[ $idle_activity != *.saif ]] || fail "the idle activity must be a value dump"
+[[ $workload_activity != *.saif || -z $workload_start ]] || fail "$workload_activity cannot be cut to the workload window"
+
 # Both windows are cut side by side.
 idle_window=$build/idle_window.vcd
-window "$idle_vcd" "$idle_window" "$idle_start" "$idle_end" &
+window "$idle_activity" "$idle_window" "$idle_start" "$idle_end" &
 idle_job=$!
-workload_window=$workload_vcd
+workload_window=$workload_activity
 if [[ -n $workload_start ]]; then
   workload_window=$build/workload_window.vcd
-  window "$workload_vcd" "$workload_window" "$workload_start" "$workload_end" \
-    || fail "no workload window in $workload_vcd"
+  window "$workload_activity" "$workload_window" "$workload_start" "$workload_end" \
+    || fail "no workload window in $workload_activity"
 fi
-wait "$idle_job" || fail "no idle window in $idle_vcd"
+wait "$idle_job" || fail "no idle window in $idle_activity"
 
 # ======================================================================
 # Power at the typical corner
@@ -178,7 +183,7 @@ declare -A windows=([workload]=$workload_window [idle]=$idle_window)
 declare -A jobs
 for run in workload idle; do
   LIB_FILES="${libs[*]}" NETLISTS="${netlists[*]}" DESIGN=$design SDC=$sdc SPEF_FILES="${spefs[*]}" \
-  SCOPE=$scope VCD=${windows[$run]} MACRO_PATTERN="fake*" \
+  SCOPE=$scope ACTIVITY=${windows[$run]} MACRO_PATTERN="fake*" REPORT=$build/$run \
     timeout "${POWER_SECONDS:-3600}" sta -no_init -exit -threads 1 "$root/scripts/idle_power.tcl" \
     > "$build/$run.log" 2>&1 &
   jobs[$run]=$!

@@ -36,7 +36,7 @@ libraries=($cells)
 
 # The RTL runs where no netlist is given.
 if (( ${#netlists[@]} )); then
-  view=$(basename "${netlists[0]}")
+  view=$(basename "$(dirname "${netlists[0]}")")_$(basename "${netlists[0]}")
   view=${view%%.*}
   export SIM_GATE=1
   export SIM_FILES="${netlists[*]} $harness"
@@ -63,7 +63,7 @@ for start in powerup idle; do
   verdict=$(grep -E '^RESET (PASS|FAIL):' "$SIM_LOG" || true)
   if [[ $status != 0 || $verdict != "RESET PASS:"* ]] || grep -q 'RESET FAIL' "$SIM_LOG"; then
     echo "check_reset: $level $view $start failed (exit $status), see $SIM_LOG"
-    grep -m 10 -E 'RESET FAIL|rror' "$SIM_LOG" || tail -n 5 "$SIM_LOG"
+    grep -i -m 10 -E 'reset fail|error' "$SIM_LOG" || tail -n 5 "$SIM_LOG"
     failed=1
   else
     echo "check_reset: $level $view $start: ${verdict#RESET PASS: }"

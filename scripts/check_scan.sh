@@ -21,7 +21,7 @@ esac
 harness=$root/tests/scan/${level}_scan_tb.sv
 build=${BUILD:-$root/build/checks}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-view=$(basename "${netlists[0]}")
+view=$(basename "$(dirname "${netlists[0]}")")_$(basename "${netlists[0]}")
 run=$build/scan/${level}_${view%%.*}
 mkdir -p "$run"
 
@@ -104,7 +104,7 @@ SIM_SECONDS=${SCAN_SECONDS:-1800} THREADS=${THREADS:-3} \
 verdict=$(grep -E '^SCAN (PASS|FAIL):' "$run/shift.log" || true)
 if [[ $status != 0 || $verdict != "SCAN PASS:"* ]] || grep -q 'SCAN FAIL' "$run/shift.log"; then
   echo "check_scan: $level shift failed (exit $status), see $run/shift.log"
-  grep -m 10 -E 'SCAN|rror' "$run/shift.log" || tail -n 5 "$run/shift.log"
+  grep -i -m 10 -E 'scan fail|error' "$run/shift.log" || tail -n 5 "$run/shift.log"
   exit 1
 fi
 grep -E '^SCAN chain' "$run/shift.log" | sed 's/^/check_scan: /'

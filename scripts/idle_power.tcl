@@ -20,16 +20,103 @@ foreach spef $::env(SPEF_FILES) {
   }
 }
 
-read_vcd -scope $::env(SCOPE) $::env(VCD)
+# ======================================================================
+# Activity
+# ======================================================================
+
+# The SAIF reader takes pin names only, and the simulator writes the
+# activity of nets. Each net's toggle count and time at 1 is therefore
+# set on every pin of the net here.
+proc annotate_nets {file scope} {
+  array set seconds {s 1.0 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15}
+  set scope_path [split $scope /]
+  set path {}
+  set blocks {}
+  set tick ""
+  set duration ""
+  set nets 0
+  set missed {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(([^ ()]+) \(T0 ([0-9]+)\) \(T1 ([0-9]+)\) \(TX ([0-9]+)\) \(TC ([0-9]+)\)\)$} $line -> \
+          name low high unknown toggles]} {
+      if {[lindex $blocks end] ne "net" || [lrange $path 0 [llength $scope_path]-1] ne $scope_path} continue
+      if {$tick eq "" || $duration eq ""} {
+        error "$file gives no time scale or duration before its nets"
+      }
+      # A bus bit comes escaped, a name that was escaped in the netlist
+      # keeps its backslashes.
+      set relative [lrange $path [llength $scope_path] end]
+      set full_name [join [concat $relative [list $name]] /]
+      set net [sta::find_net [regsub -all {\\(.)} $full_name {\1}]]
+      if {$net eq "NULL"} {
+        set net [sta::find_net $full_name]
+      }
+      if {$net eq "NULL"} {
+        lappend missed $full_name
+        continue
+      }
+      set density [expr {$toggles / ($duration * $tick)}]
+      set duty [expr {$low + $high > 0 ? double($high) / ($low + $high) : 0.5}]
+      foreach pin [sta::net_pins $net] {
+        if {![sta::Pin_is_hierarchical $pin]} {
+          sta::set_power_pin_activity $pin $density $duty
+        }
+      }
+      incr nets
+    } elseif {[regexp {^\(INSTANCE (\S+)$} $line -> name]} {
+      lappend path $name
+      lappend blocks instance
+    } elseif {$line eq "(NET"} {
+      lappend blocks net
+    } elseif {$line eq ")"} {
+      if {[lindex $blocks end] eq "instance"} {
+        set path [lrange $path 0 end-1]
+      }
+      set blocks [lrange $blocks 0 end-1]
+    } elseif {[regexp {^\(TIMESCALE ([0-9]+) ?([a-z]+)\)$} $line -> number unit] && [info exists seconds($unit)]} {
+      set tick [expr {$number * $seconds($unit)}]
+    } elseif {[regexp {^\(DURATION ([0-9]+)\)$} $line -> duration]} {
+    } elseif {[regexp {^\((SAIFILE|SAIFVERSION|DIRECTION|DESIGN|DATE|VENDOR|PROGRAM_NAME|VERSION|DIVIDER)\M} $line]} {
+    } elseif {$line ne ""} {
+      close $channel
+      error "unparsed line in $file: $line"
+    }
+  }
+  close $channel
+  if {[llength $missed]} {
+    error "[llength $missed] nets of $file not in the netlist, among them [lrange $missed 0 4]"
+  }
+  return $nets
+}
+
+# A value dump may have been cut to a window, an activity file is whole.
+if {[file extension $::env(ACTIVITY)] eq ".saif"} {
+  puts "activity of [annotate_nets $::env(ACTIVITY) $::env(SCOPE)] nets"
+} else {
+  read_vcd -scope $::env(SCOPE) $::env(ACTIVITY)
+}
+
+proc read_report {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
 
 # ======================================================================
 # Annotation
 # ======================================================================
 
-with_output_to_variable annotation { report_activity_annotation }
-if {![regexp -line {^vcd\s+([0-9]+)\s*$} $annotation -> annotated] ||
+report_activity_annotation > $::env(REPORT)_annotation.rpt
+set annotation [read_report $::env(REPORT)_annotation.rpt]
+if {![regexp -line {^(?:vcd|user|input)\s+([0-9]+)\s*$} $annotation -> annotated] ||
     ![regexp -line {^unannotated\s+([0-9]+)\s*$} $annotation -> unannotated]} {
   error "unparsed activity annotation:\n$annotation"
+}
+if {$unannotated > $annotated} {
+  error "$unannotated pins without activity, $annotated with it"
 }
 
 # ======================================================================
@@ -39,7 +126,8 @@ if {![regexp -line {^vcd\s+([0-9]+)\s*$} $annotation -> annotated] ||
 # Groups of the design report, each with internal, switching, leakage
 # and total power in watts.
 set number {([-+0-9.eE]+)}
-with_output_to_variable report { report_power -digits 6 }
+report_power -digits 6 > $::env(REPORT)_power.rpt
+set report [read_report $::env(REPORT)_power.rpt]
 foreach group {Sequential Combinational Clock Macro Pad Total} {
   if {![regexp -line "^$group\\s+$number\\s+$number\\s+$number\\s+$number" $report -> \
         internal switching leakage total]} {
@@ -53,7 +141,8 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 set macros [get_cells -hierarchical -filter "ref_name =~ $::env(MACRO_PATTERN)"]
 set macro_power 0.0
 if {[llength $macros]} {
-  with_output_to_variable macro_report { report_power -instances $macros -digits 6 }
+  report_power -instances $macros -digits 6 > $::env(REPORT)_macros.rpt
+  set macro_report [read_report $::env(REPORT)_macros.rpt]
   set rows 0
   foreach line [split $macro_report \n] {
     if {[regexp "^\\s*$number\\s+$number\\s+$number\\s+$number\\s+\\S+\\s*$" $line -> \
@@ -67,12 +156,12 @@ if {[llength $macros]} {
   }
 }
 
-set standard [expr {$group_power(Total) - $macro_power - $group_power(Pad)}]
-set groups [expr {$group_power(Sequential) + $group_power(Combinational) + $group_power(Clock)
-                  + $group_power(Macro) - $macro_power}]
-if {abs($standard - $groups) > 0.01 * abs($standard)} {
-  error "standard-cell power $standard W, but the groups give $groups W"
+# Nothing but the memories may count as a macro. A partition read as an
+# abstract would count there, and its cells would be missing.
+if {$group_power(Macro) > 1.01 * $macro_power + 1e-12} {
+  error "macro group $group_power(Macro) W, memories $macro_power W"
 }
+set standard [expr {$group_power(Total) - $macro_power - $group_power(Pad)}]
 
 puts [format "POWER standard %.6e total %.6e macro %.6e macros %d annotated %d unannotated %d" \
         $standard $group_power(Total) $macro_power [llength $macros] $annotated $unannotated]
