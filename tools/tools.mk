@@ -14,8 +14,9 @@ SYNTH_REFERENCE = $(SYNTH_TOOL) ref --threads $(THREADS)
 # Layout
 # ======================================================================
 
-LAYOUT_TOOL = laypnr
-LAYOUT      = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+LAYOUT_TOOL  = laypnr
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT       = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
 # ======================================================================
 # Equivalence
