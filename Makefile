@@ -11,7 +11,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci tile-synth tile-place tile-eqcheck tile-early check-floorplan check-vt \
-        tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top
+        tile-cts tile-repair tile-global-route tile-route tile-final \
+        tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
+        top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff
 
 BUILD := build
 TILE  := $(BUILD)/tile
@@ -90,9 +92,10 @@ $(TILE)/synth/txc_tile.v: $(TILE)/synth/inputs.sha
 TILE_PLACE := $(TILE)/place
 TILE_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
 tile_stage_db = $(TILE_PLACE)/$(1).odb
-stage_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TILE_SETTINGS) \
-            DESIGN=txc_tile SDC=$(TILE_SDC) LOG_DIR=$(TILE_PLACE) \
-            LIB_FILES="$(SS_LIBS)" LEF_FILES="$(KIT_LEFS)"
+tile_base = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TILE_SETTINGS) \
+            DESIGN=txc_tile LEF_FILES="$(KIT_LEFS)"
+tile_env  = $(tile_base) SDC=$(TILE_SDC) LIB_FILES="$(SS_LIBS)"
+stage_env = $(tile_env) LOG_DIR=$(TILE_PLACE)
 STAGE_SCRIPTS := flow/load.tcl $(TILE_SETTINGS) $(TILE_SDC)
 
 $(TILE_PLACE)/floorplan.sha: $(TILE)/synth/txc_tile.v FORCE
@@ -146,6 +149,82 @@ tile-early: $(TILE_PLACE)/detail_place.odb
 	signoff run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE_PLACE)/detail_place.def --out $(BUILD)/signoff_early_tile
 
 # ======================================================================
+# Tile clock tree and routing
+# ======================================================================
+
+# Stages from the clock tree on repair hold at FF beside setup at SS.
+# Behind the tree they read the constraints with the port budgets
+# counted from the registers' mean clock arrival.
+TILE_ROUTE := $(TILE)/route
+TILE_FINAL := $(TILE)/final
+FF_LIBS    := $(call corner_libs,FF)
+cts_env   = $(tile_env) LOG_DIR=$(TILE_ROUTE) FAST_LIB_FILES="$(FF_LIBS)" FINAL_DEF=$(TILE_FINAL)/txc_tile.def
+route_env = $(cts_env) CLOCK_TREE_BUILT=1
+ROUTE_SCRIPTS := $(STAGE_SCRIPTS) tools/layout_hooks.tcl
+
+# folder, stage, script, database before, report folder, inputs, environment
+define route_stage
+$(1)/$(2).sha: $(4) FORCE
+	$$(call stamp,$$< flow/$(3).tcl $(6),$$(SS_LIBS) $$(FF_LIBS))
+
+$(1)/$(2).odb: $(1)/$(2).sha
+	mkdir -p $(5)/$(2)
+	$(7) STAGE=$(2) IN_DB=$(4) OUT_DB=$$@ REPORT_DIR=$(5)/$(2) \
+	$$(LAYOUT) flow/$(3).tcl 2>&1 | tee $(1)/$(2).log
+endef
+$(eval $(call route_stage,$(TILE_ROUTE),cts,cts,$(TILE_PLACE)/detail_place.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(cts_env)))
+$(eval $(call route_stage,$(TILE_ROUTE),repair,repair,$(TILE_ROUTE)/cts.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
+$(eval $(call route_stage,$(TILE_ROUTE),global_route,global_route,$(TILE_ROUTE)/repair.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
+$(eval $(call route_stage,$(TILE_ROUTE),detail_route,detail_route,$(TILE_ROUTE)/global_route.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
+$(eval $(call route_stage,$(TILE_ROUTE),fill,fill,$(TILE_ROUTE)/detail_route.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
+
+$(TILE_FINAL)/txc_tile.def $(TILE_FINAL)/txc_tile.v: $(TILE_ROUTE)/fill.odb ;
+
+tile-cts:          $(TILE_ROUTE)/cts.odb
+tile-repair:       $(TILE_ROUTE)/repair.odb
+tile-global-route: $(TILE_ROUTE)/global_route.odb
+tile-route:        $(TILE_ROUTE)/fill.odb
+
+# ======================================================================
+# Tile parasitics, reports and GDS
+# ======================================================================
+
+$(TILE_FINAL)/txc_tile.spef: $(TILE_ROUTE)/fill.odb flow/extract.tcl $(STAGE_SCRIPTS)
+	$(route_env) STAGE=extract IN_DB=$< OUT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(TILE_ROUTE)/extract.log
+
+# Each corner and mode is timed in a session of its own: setup at SS,
+# hold at FF, and the clock-pin slew at TT.
+TILE_REPORT_RUNS := SS_func SS_shift FF_func FF_shift TT_func
+corner_of = $(firstword $(subst _, ,$(1)))
+mode_of   = $(lastword $(subst _, ,$(1)))
+
+$(TILE)/report/final/summary_%.txt: $(TILE_FINAL)/txc_tile.spef flow/final_report.tcl $(STAGE_SCRIPTS)
+	mkdir -p $(@D)
+	$(tile_base) LOG_DIR=$(@D) STAGE=report_$* CLOCK_TREE_BUILT=1 IN_DB=$(TILE_ROUTE)/fill.odb SPEF=$< \
+	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call corner_libs,$(call corner_of,$*))" \
+	SDC=constraints/txc_tile_$(call mode_of,$*).sdc REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
+
+# The kit's layer map and layouts; the memories have none and stay black
+# boxes.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS      := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+GDS_EMPTY    := fake.*
+gds_merge = klayout -zz -r flow/gds_merge.py -rd technology=$(KLAYOUT_TECH) -rd def_file=$(1) \
+            -rd lef_files="$(2)" -rd gds_files="$(3)" -rd top=$(4) -rd allow_empty='$(GDS_EMPTY)' -rd out_file=$(5)
+
+$(TILE_FINAL)/txc_tile.gds: $(TILE_FINAL)/txc_tile.def flow/gds_merge.py
+	$(call gds_merge,$<,$(KIT_LEFS),$(KIT_GDS),txc_tile,$@) 2>&1 | tee $(TILE_FINAL)/gds_merge.log
+
+# OpenROAD's viewer draws the pictures, since the layout tool draws none.
+PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
+
+$(TILE)/txc_tile.png: $(TILE_FINAL)/txc_tile.def flow/picture.tcl
+	LEF_FILES="$(KIT_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(TILE_FINAL)/picture.log
+
+tile-final: $(TILE)/txc_tile.png $(foreach run,$(TILE_REPORT_RUNS),$(TILE)/report/final/summary_$(run).txt) $(TILE_FINAL)/txc_tile.gds
+
+# ======================================================================
 # Tile views for the top
 # ======================================================================
 
@@ -160,22 +239,21 @@ TILE_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/txc_tile_$(cor
 
 tile-views: $(TILE_VIEW_FILES)
 
-$(TILE_VIEWS)/inputs.sha: $(TILE_PLACE)/detail_place.odb FORCE
-	$(call stamp,$< flow/abstract.tcl $(STAGE_SCRIPTS),$(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner))))
+# The views come from the routed tile with its extracted wires.
+$(TILE_VIEWS)/inputs.sha: $(TILE_ROUTE)/fill.odb $(TILE_FINAL)/txc_tile.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(STAGE_SCRIPTS),$(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner))))
 
 $(TILE_VIEW_SDC): $(TILE_VIEWS)/inputs.sha
 	sed '/^set_driving_cell/d' $(TILE_SDC) > $@
 
 $(TILE_VIEWS)/txc_tile_%.lib: $(TILE_VIEWS)/inputs.sha $(TILE_VIEW_SDC)
-	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TILE_SETTINGS) DESIGN=txc_tile \
-	SDC=$(TILE_VIEW_SDC) LOG_DIR=$(TILE_VIEWS) STAGE=view_$* CORNER=$* LIB_FILES="$(call corner_libs,$*)" \
-	IN_DB=$(TILE_PLACE)/detail_place.odb OUT_LIB=$@ \
+	$(tile_base) SDC=$(TILE_VIEW_SDC) LOG_DIR=$(TILE_VIEWS) STAGE=view_$* CORNER=$* LIB_FILES="$(call corner_libs,$*)" \
+	CLOCK_TREE_BUILT=1 IN_DB=$(TILE_ROUTE)/fill.odb SPEF=$(TILE_FINAL)/txc_tile.spef OUT_LIB=$@ \
 	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TILE_VIEWS)/view_$*.log
 
 $(TILE_VIEWS)/txc_tile.lef: $(TILE_VIEWS)/inputs.sha $(TILE_VIEW_SDC)
-	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TILE_SETTINGS) DESIGN=txc_tile \
-	SDC=$(TILE_VIEW_SDC) LOG_DIR=$(TILE_VIEWS) STAGE=view_lef LIB_FILES="$(SS_LIBS)" \
-	IN_DB=$(TILE_PLACE)/detail_place.odb OUT_LEF=$@ \
+	$(tile_base) SDC=$(TILE_VIEW_SDC) LOG_DIR=$(TILE_VIEWS) STAGE=view_lef LIB_FILES="$(SS_LIBS)" \
+	CLOCK_TREE_BUILT=1 IN_DB=$(TILE_ROUTE)/fill.odb OUT_LEF=$@ \
 	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TILE_VIEWS)/view_lef.log
 
 # ======================================================================
@@ -203,9 +281,9 @@ $(TOP)/synth/txc_top.v: $(TOP)/synth/inputs.sha
 
 # layout stages, each from the database of the one before
 TOP_PLACE := $(TOP)/place
-top_env = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TOP_SETTINGS) \
-          DESIGN=txc_top SDC=$(TOP_SDC) LOG_DIR=$(TOP_PLACE) \
-          LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)"
+top_base = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(TOP_SETTINGS) \
+           DESIGN=txc_top LEF_FILES="$(TOP_LEFS)"
+top_env  = $(top_base) SDC=$(TOP_SDC) LIB_FILES="$(TOP_LIBS)" LOG_DIR=$(TOP_PLACE)
 TOP_STAGE_SCRIPTS := flow/load.tcl $(TOP_SETTINGS) $(TOP_SDC)
 
 $(TOP_PLACE)/floorplan.sha: $(TOP)/synth/txc_top.v $(TILE_VIEWS)/txc_tile.lef FORCE
@@ -247,12 +325,79 @@ $(TOP)/report/summary_FF.txt: $(TOP_PLACE)/report.sha
 
 top-place: $(TOP)/report/summary_SS.txt $(TOP)/report/summary_FF.txt
 
-# The layout tool draws no pictures, so OpenROAD's viewer draws this one.
-$(TOP)/top_place.png: $(TOP_PLACE)/detail_place.odb flow/top_picture.tcl
-	LEF_FILES="$(TOP_LEFS)" DEF=$(TOP_PLACE)/detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -exit -no_splash -no_init flow/top_picture.tcl 2>&1 | tee $(TOP_PLACE)/picture.log
+$(TOP)/top_place.png: $(TOP_PLACE)/detail_place.odb flow/picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$(TOP_PLACE)/detail_place.def PICTURE=$@ \
+	$(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(TOP_PLACE)/picture.log
 
 top-picture: $(TOP)/top_place.png
+
+# ======================================================================
+# Top clock tree and routing
+# ======================================================================
+
+TOP_ROUTE := $(TOP)/route
+TOP_FINAL := $(TOP)/final
+top_corner_libs = $(call corner_libs,$(1)) $(MACRO_LIBS) $(TILE_VIEWS)/txc_tile_$(1).lib
+top_cts_env   = $(top_base) SDC=$(TOP_SDC) LIB_FILES="$(TOP_LIBS)" LOG_DIR=$(TOP_ROUTE) \
+                FAST_LIB_FILES="$(call top_corner_libs,FF)" FINAL_DEF=$(TOP_FINAL)/txc_top.def
+top_route_env = $(top_cts_env) CLOCK_TREE_BUILT=1
+TOP_ROUTE_SCRIPTS := $(TOP_STAGE_SCRIPTS) tools/layout_hooks.tcl $(TILE_VIEWS)/txc_tile_FF.lib
+
+$(eval $(call route_stage,$(TOP_ROUTE),cts,cts,$(TOP_PLACE)/detail_place.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_cts_env)))
+$(eval $(call route_stage,$(TOP_ROUTE),repair,repair,$(TOP_ROUTE)/cts.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
+$(eval $(call route_stage,$(TOP_ROUTE),global_route,global_route,$(TOP_ROUTE)/repair.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
+$(eval $(call route_stage,$(TOP_ROUTE),detail_route,detail_route,$(TOP_ROUTE)/global_route.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
+$(eval $(call route_stage,$(TOP_ROUTE),fill,fill,$(TOP_ROUTE)/detail_route.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
+
+$(TOP_FINAL)/txc_top.def $(TOP_FINAL)/txc_top.v: $(TOP_ROUTE)/fill.odb ;
+
+top-cts:          $(TOP_ROUTE)/cts.odb
+top-repair:       $(TOP_ROUTE)/repair.odb
+top-global-route: $(TOP_ROUTE)/global_route.odb
+top-route:        $(TOP_ROUTE)/fill.odb
+
+# ======================================================================
+# Top parasitics, reports and GDS
+# ======================================================================
+
+$(TOP_FINAL)/txc_top.spef: $(TOP_ROUTE)/fill.odb flow/extract.tcl $(TOP_STAGE_SCRIPTS)
+	$(top_route_env) STAGE=extract IN_DB=$< OUT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(TOP_ROUTE)/extract.log
+
+TOP_REPORT_RUNS := SS_func SS_shift FF_func FF_shift TT_func
+
+$(TOP)/report/final/summary_%.txt: $(TOP_FINAL)/txc_top.spef flow/final_report.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEW_FILES)
+	mkdir -p $(@D)
+	$(top_base) LOG_DIR=$(@D) STAGE=report_$* CLOCK_TREE_BUILT=1 IN_DB=$(TOP_ROUTE)/fill.odb SPEF=$< \
+	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call top_corner_libs,$(call corner_of,$*))" \
+	SDC=constraints/txc_top_$(call mode_of,$*).sdc REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
+
+# The tiles' layout comes from the routed tile's GDS.
+$(TOP_FINAL)/txc_top.gds: $(TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.gds flow/gds_merge.py
+	$(call gds_merge,$<,$(TOP_LEFS),$(KIT_GDS) $(TILE_FINAL)/txc_tile.gds,txc_top,$@) 2>&1 | tee $(TOP_FINAL)/gds_merge.log
+
+$(TOP)/txc_top.png: $(TOP_FINAL)/txc_top.def flow/picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture.log
+
+top-final: $(TOP)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(TOP)/report/final/summary_$(run).txt) $(TOP_FINAL)/txc_top.gds
+
+# ======================================================================
+# Change rounds on the routed databases
+# ======================================================================
+
+# A round repairs timing on the routed level, or applies the edits of the
+# script named by ECO_EDITS, and only new and resized cells move.
+eco_edits = $(if $(ECO_EDITS),ECO_EDITS=$(abspath $(ECO_EDITS)))
+
+tile-eco: $(TILE_ROUTE)/fill.odb
+	mkdir -p $(TILE)/eco $(TILE)/report/eco
+	$(route_env) STAGE=eco IN_DB=$< OUT_DB=$(TILE)/eco/txc_tile.odb REPORT_DIR=$(TILE)/report/eco $(eco_edits) \
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(TILE)/eco/eco.log
+
+top-eco: $(TOP_ROUTE)/fill.odb
+	mkdir -p $(TOP)/eco $(TOP)/report/eco
+	$(top_route_env) STAGE=eco IN_DB=$< OUT_DB=$(TOP)/eco/txc_top.odb REPORT_DIR=$(TOP)/report/eco $(eco_edits) \
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(TOP)/eco/eco.log
 
 # sign-off of constraints and taps, on the synthesized and the placed top
 TOP_SIGNOFF ?= signoff/txc_top.toml
@@ -292,6 +437,27 @@ check-vt-top: $(TOP_VT_NETLISTS)
 $(TOP_PLACE)/detail_place.v: $(TOP_PLACE)/detail_place.odb
 
 # ======================================================================
+# Sign-off
+# ======================================================================
+
+# Every level is built to GDS, then signed off one at a time, since a
+# level's sign-off can take much of the machine's memory. The top's run
+# reads the tile's. Every level and every own check runs even when one
+# fails, and the target fails at the end if any did.
+SIGNOFF_CHECKS ?= $(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST)))
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
+signoff:
+	$(MAKE) tile-final tile-views
+	$(MAKE) top-final
+	rm -f $(SIGNOFF_FAILED)
+	for level in txc_tile txc_top; do \
+	  signoff run -j $(THREADS) signoff/$$level.toml || echo "sign-off of $$level" >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) -k $(SIGNOFF_CHECKS) || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# ======================================================================
 # CI
 # ======================================================================
 
@@ -306,3 +472,15 @@ ci:
 	$(MAKE) check-vt-top TOP_VT_NETLISTS=$(TOP)/synth/txc_top.v
 
 FORCE:
+
+# ======================================================================
+# Test command of CI and the README
+# ======================================================================
+
+# The bench runs before the flow, so a functional fault stops the run
+# early. Mutants run at the top, whose draw takes every module, the
+# tile's too, since the tile is tested where it stands.
+test:
+	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_tile
+	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_test_txc_top
+	$(MAKE) ci

@@ -42,13 +42,13 @@ foreach lib [$db getLibs] {
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 
-# The step from tile to tile is rounded down to the site grid, so that
+# The step from tile to tile is rounded down to the tile grid, so that
 # no channel comes out wider than the setting.
 set die_height  [snap [expr {2 * $tile_height + $band_height + 2 * $edge_margin}] $row_height]
 set die_width   [snap [expr {$die_aspect * $die_height}] $site_width]
-set tile_step   [expr {floor(($tile_width + $tile_channel) / $site_width + 1e-6) * $site_width}]
+set tile_step   [expr {floor(($tile_width + $tile_channel) / $tile_x_grid + 1e-6) * $tile_x_grid}]
 set tiles_width [expr {3 * $tile_step + $tile_width}]
-set side_margin [snap [expr {($die_width - $tiles_width) / 2}] $site_width]
+set side_margin [snap [expr {($die_width - $tiles_width) / 2}] $tile_x_grid]
 if {$side_margin < $core_margin} {
   error "four tiles need [format %.2f $tiles_width] um of the [format %.2f $die_width] um die"
 }
@@ -101,11 +101,12 @@ set stack_height [expr {2 * $table_height + 2 * $macro_halo}]
 if {$stack_height + 2 * $macro_halo > $band_height} {
   error "a table pair needs $stack_height um of the $band_height um band"
 }
-set table_y [snap [expr {$band_y + ($band_height - $stack_height) / 2}] $row_height]
+set table_y [snap [expr {$band_y + ($band_height - $stack_height) / 2}] $memory_y_grid]
+set table_pitch [expr {ceil(($table_height + 2 * $macro_halo) / $memory_y_grid - 1e-6) * $memory_y_grid}]
 foreach inst $tables {
   regexp $table_pattern [string map {\\ {}} [$inst getName]] -> index
   set x [snap [expr {[lindex $column_centres [expr {$index % 4}]] - $table_width / 2}] $site_width]
-  set y [expr {$index < 4 ? $table_y : $table_y + $table_height + 2 * $macro_halo}]
+  set y [expr {$index < 4 ? $table_y : $table_y + $table_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $table_orient -exact
 }
 
@@ -117,7 +118,7 @@ set buffer_height [microns [$buffer_lef getHeight]]
 if {[tcl::mathop::+ {*}$buffer_gaps] != [llength $buffers]} {
   error "[llength $buffers] row buffers for gaps of $buffer_gaps"
 }
-set buffer_y [snap [expr {$band_y + ($band_height - $buffer_height) / 2}] $row_height]
+set buffer_y [snap [expr {$band_y + ($band_height - $buffer_height) / 2}] $memory_y_grid]
 set next 0
 foreach count $buffer_gaps gap {0 1 2} {
   set gap_left  [expr {[lindex $column_centres $gap] + $table_width / 2 + $macro_halo}]

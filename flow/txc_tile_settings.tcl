@@ -79,3 +79,59 @@ set macro_orientations {R0 MY}
 set dont_use_cells {
   *_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*
 }
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Every port that switches meets one of these before any logic.
+set port_buffer         BUFx2_ASAP7_75t_L
+set buffer_cell_pattern {^BUFx}
+
+# The tree is built at SS to keep the clock-pin slew under 60 ps at TT
+# with room to spare. Skew is bounded, since the builder would otherwise
+# spend it on slack and move the port registers off the mean arrival.
+set cts_wire_layer       M5
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_cluster_size     24
+set cts_cluster_diameter 20
+set cts_buffer_distance  0
+set cts_max_skew         25
+set cts_max_slew         60
+set cts_detached_masters {}
+set cts_macro_clock_pins {}
+set cts_memory_buffer       {}
+set cts_memory_buffer_delay 0
+set cts_memory_lead         0
+set cts_memory_reach        0
+
+# ======================================================================
+# Timing repair
+# ======================================================================
+
+# Hold keeps a margin for the extracted wires and for the flat timing of
+# the top, which read hold inside a block a few ps worse than alone.
+set repair_setup_margin 15
+set repair_hold_margin  10
+
+# The kit's delay cells are barred with its other fractional drives, but
+# are freed for hold repair alone: one of them takes the place of two or
+# three small buffers on a short path.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1}
+set route_iterations  64
+set route_seed        1
+
+# ======================================================================
+# Fill
+# ======================================================================
+
+# Plain fillers only, since decap cells put in after routing can break
+# the spacing to the wires beside them.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -19,6 +19,12 @@ set tap_cell      TAPCELL_ASAP7_75t_L
 set tap_distance  25
 set row_min_width 14.0
 
+# Tile origins lie on a common multiple of the site width and the M5
+# pitch, and memory origins on the M4 pitch, so that the tiles' M5 pins
+# and the memories' M4 pins fall on the top's routing tracks.
+set tile_x_grid   0.432
+set memory_y_grid 0.048
+
 # tiles k = 0..3 west to east in the lower row, k + 4 above tile k
 set tile_master       txc_tile
 set tile_pattern      {^u_tile([0-7])$}
@@ -122,3 +128,60 @@ set place_seed    1
 set dont_use_cells {
   *_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*
 }
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Every port that switches meets one of these before any logic.
+set port_buffer         BUFx2_ASAP7_75t_L
+set buffer_cell_pattern {^BUFx}
+
+# The memories' clock pins are taken off the clock net while the tree is
+# built and hung on the register tree after it, because the builder
+# would otherwise give them a tree of their own, far ahead of the
+# registers. The tiles are balanced by the clock latency that their
+# views give. The band's upper tree nets span up to 200 um, so they are
+# cut every 60 um to keep the edges at the clock gates under 60 ps at TT.
+set cts_wire_layer       M5
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_cluster_size     24
+set cts_cluster_diameter 20
+set cts_buffer_distance  60
+set cts_max_skew         25
+set cts_max_slew         60
+set cts_detached_masters {fakeram_256x64 fakeregfile_64x64}
+set cts_macro_clock_pins {clk rclk wclk}
+set cts_memory_buffer       BUFx12_ASAP7_75t_L
+set cts_memory_buffer_delay 45
+set cts_memory_lead         30
+set cts_memory_reach        40
+
+# ======================================================================
+# Timing repair
+# ======================================================================
+
+# Hold keeps 15 ps in hand, since the tap registers' hold against the
+# ports moved by up to 8 ps from the global route's wires to extraction.
+set repair_setup_margin 15
+set repair_hold_margin  15
+
+# The kit's delay cells are barred with its other fractional drives, but
+# are freed for hold repair alone: one of them takes the place of two or
+# three small buffers on a short path.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_iterations  64
+set route_seed        1
+
+# ======================================================================
+# Fill
+# ======================================================================
+
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
