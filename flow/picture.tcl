@@ -7,4 +7,9 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF)
 
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -21,4 +21,6 @@ R1    txc_tile   synthesis       +5         0                                   
 R2    txc_tile   placement       +46.1      0          +24.3 (SS)                     2,873.0      r2_tile_placement.rst
 R3    txc_top    placement       +26.7      0          -17.6                          2,129.9      r3_top_placement.rst
 R4    txc_top    bench mutants                                                                     r4_mutants.rst
+R5    txc_tile   sign-off        +49.7      0          +8.1       0          0       2,914.4      r5_tile_route.rst
+R6    txc_top    routing         +72.3      0          +6.9       0          0       2,152.1      r6_top_route.rst
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
