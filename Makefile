@@ -478,9 +478,10 @@ FORCE:
 # ======================================================================
 
 # The bench runs before the flow, so a functional fault stops the run
-# early. Mutants run at the top, whose draw takes every module, the
-# tile's too, since the tile is tested where it stands.
+# early. Mutants run on the tile in CI: at the top the sign-off's proof
+# that sets aside power-only mutants needs more memory than the machine
+# has (runs/r4_mutants.rst), and make signoff runs that check there.
 test:
-	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_tile
-	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_test_txc_top
+	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_test_txc_tile
+	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top
 	$(MAKE) ci
