@@ -436,6 +436,43 @@ check-vt-top: $(TOP_VT_NETLISTS)
 
 $(TOP_PLACE)/detail_place.v: $(TOP_PLACE)/detail_place.odb
 
+# four-state reset, RTL and routed netlists of both levels
+check-reset: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
+	status=0; \
+	for args in txc_tile txc_top "txc_tile $(TILE_FINAL)/txc_tile.v" \
+	            "txc_top $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v"; do \
+	  scripts/check_reset.sh $$args || status=1; \
+	done; \
+	exit $$status
+
+# scan shift through every chain of the routed netlists
+check-scan: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
+	scripts/check_scan.sh txc_tile $(TILE_FINAL)/txc_tile.v
+	scripts/check_scan.sh txc_top $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
+
+# idle against workload standard-cell power on the routed netlists
+ACTIVITY   := $(BUILD)/activity
+SIMULATE   := tools/simulate.sh
+bench_gate = SIM_TOP=txc_tb SIM_GATE=1 SIM_SECONDS=3600 \
+             SIM_FILES="rtl/txc_pkg.sv $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v tb/txc_model.sv tb/txc_tb.sv" \
+             SIM_LIBRARIES="$$(cat $(ACTIVITY)/cells.txt) models/fakeram_256x64.v models/fakeregfile_64x64.v"
+
+$(ACTIVITY)/cells.txt:
+	mkdir -p $(@D)
+	scripts/cell_models.sh $(@D)/cells > $@
+
+$(ACTIVITY)/workload.saif: $(TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
+	$(bench_gate) SIM_LOG=$(ACTIVITY)/workload.log SIM_SAIF=$@ SIM_PLUSARGS=+test=workload $(SIMULATE)
+
+$(ACTIVITY)/idle.vcd: $(TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
+	$(bench_gate) SIM_LOG=$(ACTIVITY)/idle.log SIM_VCD=$@ SIM_PLUSARGS=+test=idle $(SIMULATE)
+
+check-idle-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.vcd
+	scripts/check_idle_power.sh --design txc_top --scope txc_tb/dut --sdc $(TOP_SDC) --spef $(TOP_FINAL)/txc_top.spef \
+	  $(foreach k,0 1 2 3 4 5 6 7,--spef u_tile$(k)=$(TILE_FINAL)/txc_tile.spef) \
+	  --workload $< $(ACTIVITY)/workload.log --idle $(ACTIVITY)/idle.vcd $(ACTIVITY)/idle.log \
+	  $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
+
 # ======================================================================
 # Sign-off
 # ======================================================================
