@@ -49,7 +49,7 @@ The findings are listed below.
      - serious
      - Reset registers run on the free-running clock, and the tile's enable register takes the reset term.
      - bench `reset`, four-state reset simulation
-     - open
+     - closed
    * - DR-5
      - `LIMIT_SCALE` written during a turnaround applies to part of the segments.
      - minor
@@ -102,8 +102,8 @@ The findings are listed below.
      - Nearly every macro input needs a hold buffer at FF.
      - minor
      - `wmask_in` is tied high, and about 1,100 hold cells are budgeted at the top.
-     - top hold at FF after the clock tree
-     - open
+     - top hold at FF after the clock tree, run R6 (941 hold cells, +6.9 ps)
+     - closed
    * - SR-1
      - The variance msq - mean^2 from a truncated mean inflates the limit, so 900 differences of 41 and 100 of 40 give sigma 8 instead of 0, and a later difference of 60 is not flagged.
      - serious
