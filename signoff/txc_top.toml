@@ -50,3 +50,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after placement"
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch joins each top chain to its tile's chain, which runs on another clock tree"
