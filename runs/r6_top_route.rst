@@ -44,11 +44,24 @@ router violations               0
 hold cells, flow report         941
 =============================== =====================
 
-4. Not checked
+4. Full sign-off, first attempt
+===============================
+
+A full run of every group but DRC (`-j 4`) passed lvs, slack, clocks, routing,
+electrical, sdc, macros and grid. The structure check listed the eight lockup
+latches, which are now allowed with their reason. equiv and rtl differed only
+at the eight tile `scan_in[0]` pins that the top's chain stitch rewires. The
+gate-level workload on the routed netlist lost every pixel result from line 6
+on while equivalence passed, and which netlist failed moved with small netlist
+changes, so a simulation ordering fault in the bench or the cell models is
+suspected and not yet found. power and ir rest on that run and did not
+complete. These items stand in signoff/pending.
+
+5. Not checked
 ==============
 
-The full sign-off of the top has not completed; its first attempt stopped in
-the DRC step and a second was not run in this session. Flat timing across the
-hierarchy, static drop, DRC and LVS at the top are therefore not judged. Some
-top signal wires cross the lower tiles on M7, which the plan keeps for the
-grid's via stacks; routing and the grid checks passed regardless.
+The top's DRC has not run. Flat timing across the hierarchy was not run. About
+30 tap and result nets cross tiles 1, 2, 5 and 6 on M7, which the plan keeps
+for the grid's via stacks; routing and the grid checks passed regardless. The
+band centre exceeds the router's adjusted capacity on 767 edges with no edge
+short of real tracks, because row buffers 2 and 3 block M2 to M4 there.
