@@ -46,10 +46,10 @@ lib  = { slow = "build/tile/views/txc_tile_SS.lib", typical = "build/tile/views/
 # ======================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "txc_tile/scan_in[0]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after placement"
+reason = "scan flops are swapped after the floorplan and stitched after placement; each top chain runs through the top's own flops and a lockup latch into its tile's first chain, which rewires the tiles' scan_in[0] pins, and a tile reads its scan inputs only with scan_en high"
 
 # ======================================================================
 # Structure

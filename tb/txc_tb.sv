@@ -1653,13 +1653,35 @@ module txc_tb;
 
   txc_tb_pins pins (.clk(clk));
 
+  // The bench writes the pins through the interface just after the
+  // falling edge. The design's inputs are copied from there into module
+  // variables an eighth of a period later, well before the rising edge:
+  // the simulator of the sign-off gate runs left some combinational logic
+  // that read interface variables written from the class at its settle
+  // value (the routed top's decode of tap_data[131:128] never followed
+  // the pins), and module variables have no such case.
+  logic         rst_n     = 1'b0;
+  logic         tap_valid = 1'b0;
+  logic         tap_pkt   = 1'b0;
+  logic         tap_last  = 1'b0;
+  logic [135:0] tap_data  = '0;
+
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    rst_n     = pins.rst_n;
+    tap_valid = pins.tap_valid;
+    tap_pkt   = pins.tap_pkt;
+    tap_last  = pins.tap_last;
+    tap_data  = pins.tap_data;
+  end
+
   txc_top dut (
     .clk       (clk),
-    .rst_n     (pins.rst_n),
-    .tap_valid (pins.tap_valid),
-    .tap_pkt   (pins.tap_pkt),
-    .tap_last  (pins.tap_last),
-    .tap_data  (pins.tap_data),
+    .rst_n     (rst_n),
+    .tap_valid (tap_valid),
+    .tap_pkt   (tap_pkt),
+    .tap_last  (tap_last),
+    .tap_data  (tap_data),
     .res_valid (pins.res_valid),
     .res_pkt   (pins.res_pkt),
     .res_last  (pins.res_last),
