@@ -450,6 +450,12 @@ check-scan: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
 	scripts/check_scan.sh txc_tile $(TILE_FINAL)/txc_tile.v
 	scripts/check_scan.sh txc_top $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
 
+# setup at SS and hold at FF of the routed top with the routed tile's
+# netlist and parasitics in place of its view, both modes
+check-flat-timing: $(TOP_FINAL)/txc_top.spef $(TILE_FINAL)/txc_tile.spef
+	scripts/check_flat_timing.sh $(TOP_FINAL)/txc_top.v $(TOP_FINAL)/txc_top.spef \
+	  $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef
+
 # idle against workload standard-cell power on the routed netlists
 ACTIVITY   := $(BUILD)/activity
 SIMULATE   := tools/simulate.sh
@@ -519,6 +525,6 @@ FORCE:
 # that sets aside power-only mutants needs more memory than the machine
 # has (runs/r4_mutants.rst), and make signoff runs that check there.
 test:
-	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_test_txc_tile
-	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top
+	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test_txc_tile
+	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff_test_txc_top
 	$(MAKE) ci
