@@ -1,0 +1,19 @@
+name,figure,value
+txc_tile,bench_cycles,13614
+txc_tile,bench_idle_end_ns,13710.5
+txc_tile,bench_idle_start_ns,3710.5
+txc_tile,bench_latency_cycles,17
+txc_tile,bench_pixels_per_cycle,8
+txc_tile,bench_turnaround_cycles,1366
+txc_tile,cell_area_um2,2914.4
+txc_tile,core_area_um2,4810.09
+txc_tile,die_area_um2,5120.47
+txc_tile,excepted_endpoints,0
+txc_tile,exceptions,2
+txc_tile,hold_slack_ns,0.008053
+txc_tile,period_ns,1
+txc_tile,power_mw,6.34663
+txc_tile,setup_slack_ns,0.049722
+txc_tile,synth_cells,17245
+txc_tile,timed_endpoints,15974
+txc_tile,wire_length_um,79888.2
