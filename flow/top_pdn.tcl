@@ -30,7 +30,8 @@ add_pdn_stripe -grid core -layer $grid_v_layer -width $grid_top_width -spacing $
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers [list M5 $grid_h_layer] -cut_pitch $grid_cut_pitch
+add_pdn_connect -grid core -layers [list M5 $grid_h_layer] -cut_pitch $grid_cut_pitch \
+  -max_rows $grid_stack_rows
 add_pdn_connect -grid core -layers $grid_layers -cut_pitch $grid_m9_cut_pitch
 
 # ======================================================================
@@ -42,7 +43,8 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_stripe -grid memories -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing \
   -pitch $grid_memory_m5_pitch -offset $grid_memory_m5_offset
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers [list M5 $grid_h_layer] -cut_pitch $grid_cut_pitch
+add_pdn_connect -grid memories -layers [list M5 $grid_h_layer] -cut_pitch $grid_cut_pitch \
+  -max_rows $grid_memory_stack_rows
 
 # ======================================================================
 # Tiles
