@@ -414,8 +414,10 @@ top-early: $(TOP_PLACE)/detail_place.odb $(TILE_VIEW_FILES)
 
 CHECK_SETTINGS ?= $(TILE_SETTINGS)
 
+TILE_PLACE_CHECK_DEF ?= $(TILE_PLACE)/detail_place.def
+
 check-floorplan: $(TILE_PLACE)/detail_place.odb
-	LEVEL=txc_tile SETTINGS=$(CHECK_SETTINGS) LIMITS=signoff/txc_tile.limits.toml DEF=$(TILE_PLACE)/detail_place.def \
+	LEVEL=txc_tile SETTINGS=$(CHECK_SETTINGS) LIMITS=signoff/txc_tile.limits.toml DEF=$(TILE_PLACE_CHECK_DEF) \
 	LEF_FILES="$(KIT_LEFS)" openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 check-vt: $(TILE)/synth/txc_tile.v $(TILE_PLACE)/detail_place.odb
@@ -435,6 +437,14 @@ check-vt-top: $(TOP_VT_NETLISTS)
 	tclsh scripts/vt_share.tcl 25 $(TOP_VT_NETLISTS)
 
 $(TOP_PLACE)/detail_place.v: $(TOP_PLACE)/detail_place.odb
+
+# the same floorplan and threshold-flavour checks on the routed layouts
+check-floorplan-routed: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
+	$(MAKE) check-floorplan TILE_PLACE_CHECK_DEF=$(TILE_FINAL)/txc_tile.def
+	$(MAKE) check-floorplan-top TOP_CHECK_DEF=$(TOP_FINAL)/txc_top.def
+
+check-vt-routed: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
+	tclsh scripts/vt_share.tcl 25 $(TILE_FINAL)/txc_tile.v $(TOP_FINAL)/txc_top.v
 
 # four-state reset, RTL and routed netlists of both levels
 check-reset: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def

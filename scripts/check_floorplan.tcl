@@ -101,7 +101,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  # taps, and on a routed layout the fill and decap cells, are no logic
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set die_width  [expr {double([$die dx]) / $dbu}]
@@ -370,10 +371,32 @@ proc is_scan_flop {inst} {
   expr {[[$inst getMaster] findMTerm SI] ne "NULL"}
 }
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)x} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB[0-9]*)x} [[$inst getMaster] getName]
 }
 proc is_inverter {inst} {
   string match INVx* [[$inst getMaster] getName]
+}
+
+# The net at the root of a clock tree: a clock net is followed back
+# through the tree's buffers to the gate or port that drives it.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver] || [is_inverter $driver]} {
+      return $net
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+  return $net
 }
 
 # Loads that a net reaches through buffers and inverters: scan inputs
@@ -474,7 +497,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       latch {
         dict set visited [$inst getName] $chain
-        if {$last_flop ne "" && [[$inst findITerm CLK] getNet] ne [[$last_flop findITerm CLK] getNet]} {
+        if {$last_flop ne "" && [clock_root [[$inst findITerm CLK] getNet]] ne [clock_root [[$last_flop findITerm CLK] getNet]]} {
           lappend chain_faults "[$inst getName] is not on the clock of [$last_flop getName]"
         }
         lappend latches [$inst getName]
@@ -588,9 +611,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
         lappend high_wires [$net getName]
         break
       }
