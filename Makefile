@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .PHONY: FORCE ci tile-synth tile-place tile-eqcheck tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
-        top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff
+        top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff
 
 BUILD := build
 TILE  := $(BUILD)/tile
@@ -380,6 +380,48 @@ $(TOP)/txc_top.png: $(TOP_FINAL)/txc_top.def flow/picture.tcl
 	LEF_FILES="$(TOP_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(TOP_FINAL)/picture.log
 
 top-final: $(TOP)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(TOP)/report/final/summary_$(run).txt) $(TOP_FINAL)/txc_top.gds
+
+# ======================================================================
+# Hand-off
+# ======================================================================
+
+# The top's own views for the chip: an abstract, and a timing view for
+# each corner written in a session of its own from the routed top with
+# its extracted wires, from constraints without the port driver.
+TOP_VIEWS     := $(TOP)/views
+TOP_VIEW_SDC  := $(TOP_VIEWS)/txc_top_views.sdc
+TOP_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/txc_top_$(corner).lib) $(TOP_VIEWS)/txc_top.lef
+
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/inputs.sha: $(TOP_ROUTE)/fill.odb $(TOP_FINAL)/txc_top.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEW_FILES),$(foreach corner,$(VIEW_CORNERS),$(call top_corner_libs,$(corner))))
+
+$(TOP_VIEW_SDC): $(TOP_VIEWS)/inputs.sha
+	sed '/^set_driving_cell/d' $(TOP_SDC) > $@
+
+$(TOP_VIEWS)/txc_top_%.lib: $(TOP_VIEWS)/inputs.sha $(TOP_VIEW_SDC)
+	$(top_base) SDC=$(TOP_VIEW_SDC) LOG_DIR=$(TOP_VIEWS) STAGE=view_$* CORNER=$* LIB_FILES="$(call top_corner_libs,$*)" \
+	CLOCK_TREE_BUILT=1 IN_DB=$(TOP_ROUTE)/fill.odb SPEF=$(TOP_FINAL)/txc_top.spef OUT_LIB=$@ \
+	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TOP_VIEWS)/view_$*.log
+
+$(TOP_VIEWS)/txc_top.lef: $(TOP_VIEWS)/inputs.sha $(TOP_VIEW_SDC)
+	$(top_base) SDC=$(TOP_VIEW_SDC) LOG_DIR=$(TOP_VIEWS) STAGE=view_lef LIB_FILES="$(TOP_LIBS)" \
+	CLOCK_TREE_BUILT=1 IN_DB=$(TOP_ROUTE)/fill.odb OUT_LEF=$@ \
+	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TOP_VIEWS)/view_lef.log
+
+# One folder with what the chip takes: GDS, abstract, timing views,
+# routed netlists, the top's parasitics and its constraints, with the
+# tile's own files beside them for flat analysis.
+HANDOFF := $(BUILD)/handoff
+
+handoff: top-final top-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/txc_top $(HANDOFF)/txc_tile
+	cp $(TOP_FINAL)/txc_top.gds $(TOP_FINAL)/txc_top.v $(TOP_FINAL)/txc_top.spef $(TOP_VIEW_FILES) \
+	   constraints/txc_top_func.sdc constraints/txc_top_shift.sdc $(HANDOFF)/txc_top/
+	cp $(TILE_FINAL)/txc_tile.gds $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef $(TILE_VIEW_FILES) \
+	   constraints/txc_tile_func.sdc constraints/txc_tile_shift.sdc $(HANDOFF)/txc_tile/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 # ======================================================================
 # Change rounds on the routed databases
