@@ -78,20 +78,20 @@ The findings are listed below.
      - Macro power counts twice in the static drop.
      - minor
      - The top's grid is sized for about 108 mW of macro power.
-     - top `ir` check
-     - open
+     - top `ir` check, run R7 (1.53% with the tiles' and macros' power)
+     - closed
    * - DR-10
      - Taps cannot cross the lower tiles on M6, and the upper row's mirrored M6 pins miss a grid laid for the lower row.
      - minor
      - Taps, clock, reset and scan use the lower middle channel, and the M8 pitch lands on both rows' pins.
-     - top floorplan check, `grid` and `ir` checks
-     - open
+     - top floorplan check, `grid` and `ir` checks, run R7
+     - closed
    * - DR-11
      - Tables and row buffers in three strips need 98 um of band height against about 78 um.
      - minor
      - Tables k and k+4 stack at tile k's pin edge, with row buffers in facing pairs between them.
-     - top floorplan and `macros` check
-     - open
+     - top floorplan and `macros` check, run R7
+     - closed
    * - DR-12
      - The update loop takes about 880 ps with setup and derate, not 700 ps.
      - minor

@@ -171,12 +171,27 @@ tile core                       2,873 / 0.597 = 4,810 um2, 84.834 x 56.700 um (1
 tile die                        86.994 x 58.860 um, a 1.08 um ring round the core
 top die height                  2 x 58.86 (tiles) + 66.0 (band) + 8.1 + 7.98 (edges) = 199.8 um
 top die width                   2 x 199.8 = 399.6 um
-tile step                       86.994 + 12 um, rounded down to the site grid: 98.982 um
-channel                         98.982 - 86.994 = 11.988 um
+tile step                       86.994 + 12 um, rounded down to the 0.432 um tile grid: 98.928 um
+channel                         98.928 - 86.994 = 11.934 um
 band                            tables k and k+4 stacked: 2 x 28 um + halos, within 66 um
 =============================== ===================================================================
 
-4.4 Tile port budgets
+4.4 Outlines in use
+-------------------
+
+The routed layouts of run R7 use these outlines, which the floorplan check
+holds them to.
+
+=============================== ===================================================================
+Level                           Outline
+=============================== ===================================================================
+`txc_tile`                      die 86.994 x 58.860 um (1.48:1), core 84.834 x 56.700 um
+`txc_top`                       die 399.600 x 199.800 um (2:1); tiles at x = 7.776 + k x 98.928 um,
+                                lower row R0 at y = 8.100 um, upper row MX at y = 132.960 um;
+                                channels 11.934 um between tiles; band y = 66.96 to 132.96 um
+=============================== ===================================================================
+
+4.5 Tile port budgets
 ---------------------
 
 Every tile input is launched by a register of the top and every tile output is
@@ -244,3 +259,14 @@ hold at macro inputs            about one hold buffer a macro input (50 ps hold)
 SLVT share                      at most 25% of cells at each level
 idle standard-cell power        at most 15% of the sustained workload's
 =============================== =====================================================
+
+8. RTL freeze
+=============
+
+The RTL is frozen at commit 96bb720, the last commit that changed rtl/.
+Both levels were routed and signed off from it in run R7, and no report,
+review finding or failing test of that run called for an RTL change: the
+gate-level failures of run R6 came from the bench's drive of the pins, not
+from the design. A later change to rtl/ needs a reason from a report, a
+review finding or a failing test, named in its commit message and in the
+run record that follows it.

@@ -17,3 +17,21 @@ txc_tile,setup_slack_ns,0.049722
 txc_tile,synth_cells,17245
 txc_tile,timed_endpoints,15974
 txc_tile,wire_length_um,79888.2
+txc_top,bench_cycles,13614
+txc_top,bench_idle_end_ns,13710.5
+txc_top,bench_idle_start_ns,3710.5
+txc_top,bench_latency_cycles,17
+txc_top,bench_pixels_per_cycle,8
+txc_top,bench_turnaround_cycles,1366
+txc_top,cell_area_um2,2236.43
+txc_top,core_area_um2,78550
+txc_top,die_area_um2,79840.1
+txc_top,excepted_endpoints,0
+txc_top,exceptions,2
+txc_top,hold_slack_ns,0.01091
+txc_top,period_ns,1
+txc_top,power_mw,159.299
+txc_top,setup_slack_ns,0.063947
+txc_top,synth_cells,8490
+txc_top,timed_endpoints,11392
+txc_top,wire_length_um,358414
