@@ -142,7 +142,10 @@ Excerpt of the top's sign-off report::
 - The top's control draw of mutants catches 12 of 20. The proof that would
   set aside the four mutants that only hold a clock gate or a load enable
   open was killed by the kernel for lack of memory at 41 GB, while DRC ran
-  beside it. The other four change only the clear of segment-file count
+  beside it. A run of the mutant check alone (`--only mutants -j 4`, 1,067 s)
+  drew the same mutants and lost both of its analyses the same way: the
+  proof at 46.8 GB, on a 48 GB machine with nothing else running, and the
+  analysis of unused differences at 23.7 GB beside it. The other four change only the clear of segment-file count
   and sum-of-squares bits that need over 500,000 windows of one segment in
   one tile and swath. The row in signoff/pending starts with 'tool:'.
 - The top's `levels` check read the tile's report of this run, whose
