@@ -73,9 +73,9 @@ checks that followed.
 =============================== =============================== ===============================
 Figure                          txc_tile                        txc_top
 =============================== =============================== ===============================
-verdict                         SIGNOFF PASS (second run, 27    27 pass; mutants open ('tool:'
-                                checks); the first failed only  row); levels and record failed
-                                record, on a stale pending row  on stale rows (section 4)
+verdict                         SIGNOFF PASS (second run, 27    SIGNOFF OPEN (second run, 29
+                                checks); the first failed only  checks pass, mutants open on
+                                record, on a stale pending row  its 'tool:' row; section 4)
 setup slack, SS func            +49.7 ps                        +63.9 ps
 hold slack, FF func             +8.1 ps                         +10.9 ps
 shift mode, SS / FF             +4,674.8 / +8.1 ps              +4,485.8 / +10.9 ps
@@ -103,6 +103,9 @@ four-state reset                pass on RTL and routed netlists of both levels
 idle power                      7.26% of the workload's standard-cell power (4.13 of 56.89 mW)
 floorplan, routed               pass on both levels
 SLVT share, routed              tile 1.3%, top 2.8% (limit 25%)
+same-segment run, final         passes on both levels' final netlists in the sign-off's
+netlists                        gatesim (`test=same_segment`, three random starts and all
+                                ones), as every other bench run does
 =============================== =============================================================
 
 Flat timing reads the tile's routed netlist and parasitics in all eight
@@ -148,10 +151,15 @@ Excerpt of the top's sign-off report::
   analysis of unused differences at 23.7 GB beside it. The other four change only the clear of segment-file count
   and sum-of-squares bits that need over 500,000 windows of one segment in
   one tile and swath. The row in signoff/pending starts with 'tool:'.
-- The top's `levels` check read the tile's report of this run, whose
+- The top's `levels` check read the tile's report of the first run, whose
   verdict was FAIL only for the stale pending row `txc_tile:record`, and
-  `record` failed on the stale row `txc_top:record`. Both rows are removed;
-  the verdicts that follow are in runs/index.rst and the README.
+  `record` failed on the stale row `txc_top:record`. Both rows were
+  removed, and a second full run of the top (`-j 8`, 19 minutes, after the
+  tile's SIGNOFF PASS) ended::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN txc_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 5. Not checked
 ==============
