@@ -415,8 +415,16 @@ $(TOP_VIEWS)/txc_top.lef: $(TOP_VIEWS)/inputs.sha $(TOP_VIEW_SDC)
 # tile's own files beside them for flat analysis.
 HANDOFF := $(BUILD)/handoff
 
-handoff: top-final top-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/txc_top $(HANDOFF)/txc_tile
+# The idle check's power reports go with them. Their macro lines are the
+# memories' typical-only Liberty figures, which are estimates.
+IDLE_POWER_REPORTS := $(BUILD)/checks/power/txc_top
+
+handoff: top-final top-views check-idle-power
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/txc_top $(HANDOFF)/txc_tile $(HANDOFF)/power
+	cp $(IDLE_POWER_REPORTS)/workload_power.rpt $(IDLE_POWER_REPORTS)/workload_macros.rpt \
+	   $(IDLE_POWER_REPORTS)/idle_power.rpt $(IDLE_POWER_REPORTS)/idle_macros.rpt $(HANDOFF)/power/
+	echo "Macro power in these reports rests on the memories' typical-only Liberty views: an estimate." \
+	  > $(HANDOFF)/power/ESTIMATES.txt
 	cp $(TOP_FINAL)/txc_top.gds $(TOP_FINAL)/txc_top.v $(TOP_FINAL)/txc_top.spef $(TOP_VIEW_FILES) \
 	   constraints/txc_top_func.sdc constraints/txc_top_shift.sdc $(HANDOFF)/txc_top/
 	cp $(TILE_FINAL)/txc_tile.gds $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef $(TILE_VIEW_FILES) \
