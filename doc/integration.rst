@@ -1,0 +1,134 @@
+.. ----------------------------------------------------------------------
+.. integration.rst: placing the classifier in the chip
+.. ----------------------------------------------------------------------
+
+=============================================
+Jambiya-TXC texture classifier: integration
+=============================================
+
+1. Block
+========
+
+`txc_top` is delivered as one hardened block with its eight `txc_tile` copies
+and fifteen memories inside. `make handoff` collects what the chip needs in
+one folder, with a checksum for every file. The figures in this document come
+from run R7 of the run table and are repeated by `make signoff`.
+
+The hand-off folder contains the files below.
+
+=================== ===============================================================
+File                Contents
+=================== ===============================================================
+`txc_top.gds`       layout, with the tiles' layout merged and the memories as cells
+`txc_top.lef`       abstract: outline, signal pins, supply pins, obstructions
+`txc_top_SS.lib`    timing view at SS 0.63 V 100 C, written from the routed block
+`txc_top_TT.lib`    timing view at the typical corner
+`txc_top_FF.lib`    timing view at FF, for hold
+`txc_top.v`         routed netlist, the tiles as instances of `txc_tile`
+`txc_top.spef`      extracted parasitics of the top's own nets
+`txc_top_*.sdc`     the block's constraints in the functional and shift modes
+`txc_tile/`         the same set for the tile, for flat analysis
+`power/`            workload and idle power reports of the routed netlists
+=================== ===============================================================
+
+Each timing view was written in a session with only its own corner loaded,
+from the functional constraints without the port driving cell. The memories
+have typical-only models, so every figure that passes through a memory is an
+estimate.
+
+2. Physical
+===========
+
+The block is 399.600 um wide and 199.800 um tall. The taps enter on its
+south edge and the results leave on its north edge, so it is placed with the
+south edge facing the alignment block and the north edge facing the defect
+merger.
+
+The pins are listed below.
+
+=============================== ======= ===== ==================================================
+Pins                            Edge    Layer Place
+=============================== ======= ===== ==================================================
+`clk`, `rst_n`, `tap_*`,        south   M5    x = 192.6 to 206.9 um, 0.096 um pitch
+`scan_en`, `scan_in`
+`res_*`, `scan_out`             north   M5    x = 197.4 to 202.2 um, 0.096 um pitch
+`VDD`, `VSS`                    top     M9    straps of 1.6 um the whole height, alternating,
+                                              5.4 um pitch for each net
+=============================== ======= ===== ==================================================
+
+The abstract obstructs M1 to M9 over the whole block, so the chip routes
+no signal across it. The supply straps on M9 must be joined to the chip's
+grid along their length.
+
+3. Timing
+=========
+
+There is one clock, `clk`, at 1.0 GHz in the functional mode and 100 MHz in
+the shift mode. The block's registers see the clock later than the pin by
+the latencies below, the mean over every register of the top and the tiles.
+
+=============== ===============
+Corner          Mean latency
+=============== ===============
+SS              471 ps
+TT              343 ps
+FF              269 ps
+=============== ===============
+
+The chip's tree should deliver `clk` so that the block's registers and the
+registers that drive or capture its ports are balanced. The block's port
+budgets count from that mean arrival: the taps take a 400 ps input delay and
+the results a 450 ps output delay, as the specification sets them, and
+`rst_n`, `scan_in` and `scan_out` take 500 ps. In the shift mode every port
+takes half of the 10 ns period. Every minimum delay is 0 ps,
+so the chip's hold repair must hold each input for the block's hold time
+given in the FF view.
+
+`scan_en` is held at 0 in the functional mode and at 1 in the shift mode by
+case analysis. It is a static signal and has no timing of its own in either
+mode.
+
+4. Reset and test
+=================
+
+`rst_n` is synchronous and active low, and must stay low for at least 8
+cycles with the clock running. Beats on the tap port are ignored while
+`rst_n` is low and in the first cycle after it rises.
+
+Scan is full, with eight chains. Chain k runs from `scan_in[k]` through the
+top's own share of flops and a lockup latch into tile k's four chains, and
+leaves at `scan_out[k]`. The chains of run R7 are shown below. An inverting
+chain returns the complement of what was shifted in, since the kit's scan
+flop has only an inverted output.
+
+=============== =============== ===============
+Chains          Length          Polarity
+=============== =============== ===============
+0, 1, 2         4,145 flops     inverting
+3, 4            4,146 flops     true
+5, 6, 7         4,145 flops     inverting
+=============== =============== ===============
+
+The clock gates take `scan_en` as their test enable, so every register
+is clocked in the shift mode.
+
+5. Power
+========
+
+The power figures of run R7 are given below. Every memory's figure is its
+Liberty figure, and the static drop adds the specification's estimates of 4 mW
+for each 256x64 memory and 2 mW for each 64x64 memory. Both are estimates.
+
+=================================== ===================================
+Figure                              Value
+=================================== ===================================
+workload, block with tiles          159.3 mW at the typical corner
+workload, standard cells            56.9 mW
+idle, standard cells                4.1 mW (7.3% of the workload's)
+idle, memories                      45.0 mW, the segment tables clocked
+static drop, top and tile           1.53% and 0.23% of the supply
+=================================== ===================================
+
+The drop figures take every M9 strap at the supply along its whole length.
+The chip's grid and bumps above the block add their own drop, and the
+specification's limit of 3% a rail covers the sum.
