@@ -59,6 +59,52 @@ add_pdn_connect -grid tiles -layers [list M7 $grid_h_layer] -cut_pitch $grid_cut
 pdngen
 
 # ======================================================================
+# Short stacks at strap ends
+# ======================================================================
+
+# Where an M5 strap ends just inside an M8 strap, the overlap takes more
+# V7 rows than V6 rows, and the outer V7 cuts lose their M7 enclosure.
+# Those stacks are removed; each strap keeps its full stacks elsewhere.
+set block [ord::get_db_block]
+set removed 0
+foreach net_name {VDD VSS} {
+  set stacks [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set name [$via getName]
+      } else {
+        set name [[$box getTechLayer] getName]
+      }
+      set centre "[expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]"
+      dict lappend stacks $centre [list $box $name]
+    }
+  }
+  dict for {centre items} $stacks {
+    set v6_rows ""
+    set v7_rows ""
+    foreach item $items {
+      lassign $item box name
+      regexp {^via6_7_[0-9]+_[0-9]+_([0-9]+)_} $name -> v6_rows
+      regexp {^via7_8_[0-9]+_[0-9]+_([0-9]+)_} $name -> v7_rows
+    }
+    if {$v6_rows eq "" || $v7_rows eq "" || $v6_rows == $v7_rows} continue
+    foreach item $items {
+      lassign $item box name
+      if {[regexp {^(VIA56|via6_7|via7_8)} $name] || $name in {M6 M7}} {
+        odb::dbSBox_destroy $box
+      }
+    }
+    incr removed
+  }
+}
+puts "top grid: $removed stacks with unequal V6 and V7 arrays removed"
+
+# ======================================================================
 # Supply checks
 # ======================================================================
 

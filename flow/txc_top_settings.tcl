@@ -98,12 +98,11 @@ set grid_m9_cut_pitch 0.114
 # via array's height. M6 runs across them and may be at most 0.64 um wide
 # that way, and where the V7 array comes out longer than the V6 array,
 # its end cut has no M7 enclosure (run R7). A row limit keeps the pads
-# short and the arrays of equal length: four rows make pads of 0.288 um
-# in the band. The memories' straps end on their macros' edges, where an
-# M8 strap overlaps them by 0.12 um and takes two V7 rows over one V6
-# row, so their stacks have one row.
+# short and the arrays of equal length: four rows make pads of 0.288 um.
+# Where a memory strap ends inside an M8 strap, the stack still comes out
+# unequal, and the grid script removes it.
 set grid_stack_rows        4
-set grid_memory_stack_rows 1
+set grid_memory_stack_rows 4
 
 # ======================================================================
 # Routing
