@@ -12,7 +12,7 @@ Jambiya-TXC texture classifier: integration
 `txc_top` is delivered as one hardened block with its eight `txc_tile` copies
 and fifteen memories inside. `make handoff` collects what the chip needs in
 one folder, with a checksum for every file. The figures in this document come
-from run R7 of the run table and are repeated by `make signoff`.
+from run R8 of the run table and are repeated by `make signoff`.
 
 The hand-off folder contains the files below.
 
@@ -70,9 +70,9 @@ the latencies below, the mean over every register of the top and the tiles.
 =============== ===============
 Corner          Mean latency
 =============== ===============
-SS              471 ps
-TT              343 ps
-FF              269 ps
+SS              411 ps
+TT              300 ps
+FF              237 ps
 =============== ===============
 
 The chip's tree should deliver `clk` so that the block's registers and the
@@ -97,7 +97,7 @@ cycles with the clock running. Beats on the tap port are ignored while
 
 Scan is full, with eight chains. Chain k runs from `scan_in[k]` through the
 top's own share of flops and a lockup latch into tile k's four chains, and
-leaves at `scan_out[k]`. The chains of run R7 are shown below. An inverting
+leaves at `scan_out[k]`. The chains of run R8 are shown below. An inverting
 chain returns the complement of what was shifted in, since the kit's scan
 flop has only an inverted output.
 
@@ -115,20 +115,22 @@ is clocked in the shift mode.
 5. Power
 ========
 
-The power figures of run R7 are given below. Every memory's figure is its
+The power figures of run R8 are given below. Every memory's figure is its
 Liberty figure, and the static drop adds the specification's estimates of 4 mW
 for each 256x64 memory and 2 mW for each 64x64 memory. Both are estimates.
 
 =================================== ===================================
 Figure                              Value
 =================================== ===================================
-workload, block with tiles          159.3 mW at the typical corner
+workload, block with tiles          159.4 mW at the typical corner
 workload, standard cells            56.9 mW
-idle, standard cells                4.1 mW (7.3% of the workload's)
+idle, standard cells                4.2 mW (7.3% of the workload's)
 idle, memories                      45.0 mW, the segment tables clocked
-static drop, top and tile           1.53% and 0.23% of the supply
+static drop, top and tile           0.92% and 0.23% of the supply
+static drop, top from 50 um bumps   2.00%, a probe with assumed bumps
 =================================== ===================================
 
-The drop figures take every M9 strap at the supply along its whole length.
-The chip's grid and bumps above the block add their own drop, and the
-specification's limit of 3% a rail covers the sum.
+The sign-off's drop figures take every M9 strap at the supply along its
+whole length. Fed instead at points 50 um apart for each net on the straps,
+the top drops 2.00%, which is its whole 2.0% share of the specification's 3%
+a rail. A chip grid that feeds the straps less densely must allow for more.

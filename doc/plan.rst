@@ -179,7 +179,7 @@ band                            tables k and k+4 stacked: 2 x 28 um + halos, wit
 4.4 Outlines in use
 -------------------
 
-The routed layouts of run R7 use these outlines, which the floorplan check
+The routed layouts of runs R7 and R8 use these outlines, which the floorplan check
 holds them to.
 
 =============================== ===================================================================
