@@ -79,3 +79,15 @@ min    = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 25
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+# The outline frozen with the RTL: a 2:1 rectangle of 399.600 x
+# 199.800 um, 79,840.1 um2, holding two rows of four tiles with 11.934 um
+# channels and the macro band between them.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 79841.0
