@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci tile-synth tile-place tile-eqcheck tile-early check-floorplan check-vt \
+.PHONY: FORCE ci tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff
@@ -140,7 +140,7 @@ $(TILE)/equivalence.pass: $(TILE)/equivalence/inputs.sha
 	$(EQUIVALENCE) 2>&1 | tee $(TILE)/equivalence.log
 	touch $@
 
-tile-eqcheck: $(TILE)/equivalence.pass
+tile-equivalence: $(TILE)/equivalence.pass
 
 # sign-off of constraints and taps on the placed tile
 TILE_SIGNOFF ?= signoff/txc_tile.toml
@@ -566,7 +566,7 @@ signoff:
 
 ci:
 	$(MAKE) tile-place
-	$(MAKE) tile-eqcheck
+	$(MAKE) tile-equivalence
 	$(MAKE) tile-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-vt
