@@ -207,11 +207,17 @@ minimum delays are 0.
 5. Clocks, gating and scan
 ==========================
 
+5.1 Clock tree
+--------------
+
 There is one clock, `clk`, at 1.0 GHz from the chip PLL. The top's tree is
 rooted at the south pin, runs up the lower middle channel to the band and
 branches to the top's registers, the macros and the eight tile clock pins. Each
 tile has its own tree behind one clock gate at its root, and the top's tree is
 balanced to the tiles' registers, not to their clock pins.
+
+5.2 Clock gates
+---------------
 
 Every clock gate is the kit's integrated clock gate behind a wrapper, with its
 test enable on `scan_en`, and every gate enable comes from a register that loads
@@ -220,6 +226,46 @@ the very next edge. The top gates the feeder, the result path and the
 statistics engine. Only the tap register, the packet decoder, the reset and
 enable registers, each tile's input registers and the output valid bits run
 ungated.
+
+The table gives the edges that each gate passes in functional mode, counted as
+in section 2.1 from a beat at the tap pins in cycle 0. A gate passes an edge
+when any row of its own calls for it, and blocks every other edge. A tile's
+configuration write is a `CONFIG` packet that is accepted, names the tile in its
+mask and has address bit 7 clear. Edge m is the one that puts the turnaround's
+last statistics word on the result pins, and edge r the one that puts the
+pending status word there.
+
+=============== =========================================== ===============
+Gate            Cause                                       Edges passed
+=============== =========================================== ===============
+feeder          any valid beat, pixel or packet             2 to 4
+result path     any valid beat, pixel or packet             2 to 17
+result path     `SWATH_END` accepted                        3 to m + 2
+result path     `STATUS` accepted with no word pending      3 to r + 1
+statistics      `SWATH_END` accepted                        3 to m + 2
+tile k          pixel beat accepted                         5 to 17
+tile k          configuration write to tile k               4 to 16
+tile k          segment file access of the statistics       (see below)
+=============== =========================================== ===============
+
+The statistics engine's accesses to the segment files fall inside the
+turnaround, whose order is free, so a tile's gate is not specified from the
+`SWATH_END` edge to edge m + 16. In reset every gate is held open, and from the
+edge that samples `rst_n` low until 16 edges after the first edge that samples
+it high the gates are not specified either.
+
+5.3 Load enables
+----------------
+
+A register of the window path loads only at the edge that brings it a window,
+and holds its value at every other edge, gated or not. A pixel beat that
+completes no window (section 3.1 of the interface specification) loads none of
+these registers. For a beat that completes a window, the window sums (pixel
+sum, sum of squares, contrast and homogeneity) load at edge 7 and the edge
+compare bits at edge 10.
+
+5.4 Scan
+--------
 
 Scan is full. Every flop becomes the kit's scan flop after the floorplan and is
 stitched by location after the first global placement. The tile has four
