@@ -99,6 +99,89 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   {*}$cts_options {*}[tool_options clock_tree_synthesis]
 
 # ======================================================================
+# Top registers behind the tiles' registers
+# ======================================================================
+
+# The tree balances each tile's clock pin by the insertion delay of the
+# tile's view and leaves the top's own registers ahead of the tiles'
+# registers, while the port budgets count from the mean arrival over
+# both. Every subtree that holds top registers alone gets one buffer at
+# its root, which moves all of them later by about the same time.
+proc register_subtree {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set below [register_subtree [$output getNet]]
+      if {![llength $below]} {
+        return {}
+      }
+      lappend registers {*}$below
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+if {[info exists cts_register_lag_buffer]} {
+  estimate_parasitics -placement
+  set roots {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![llength [register_subtree $net]]} continue
+    set parent_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          set parent_registers [llength [register_subtree [$input getNet]]]
+        }
+      }
+    }
+    if {!$parent_registers} {
+      lappend roots $net
+    }
+  }
+
+  set registers {}
+  foreach net $roots {
+    lappend registers {*}[register_subtree $net]
+  }
+  set before [mean_arrival $registers]
+  foreach net $roots {
+    set buffer [insert_buffer -buffer_cell $cts_register_lag_buffer -net [get_nets [$net getName]] \
+                  -buffer_name register_lag -net_name register_clock]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    foreach iterm [$buffer_inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    set_dont_touch $buffer
+  }
+  estimate_parasitics -placement
+  puts [format "register lag: %d subtrees, %d registers, mean arrival %.1f ps before and %.1f ps after" \
+          [llength $roots] [llength $registers] $before [mean_arrival $registers]]
+}
+
+# ======================================================================
 # Memory clock pins on the tree
 # ======================================================================
 

@@ -161,6 +161,12 @@ set cts_cluster_diameter 20
 set cts_buffer_distance  60
 set cts_max_skew         25
 set cts_max_slew         60
+
+# In R8 the top's registers sat 24 to 30 ps ahead of the tiles' registers
+# at SS, flat across the hierarchy (means midway between early and late
+# of 411.7 to 417.9 ps against 441.5 ps). One BUFx4 at the root of each
+# subtree of top registers adds about 28 ps there.
+set cts_register_lag_buffer BUFx4_ASAP7_75t_L
 set cts_detached_masters {fakeram_256x64 fakeregfile_64x64}
 set cts_macro_clock_pins {clk rclk wclk}
 set cts_memory_buffer       BUFx12_ASAP7_75t_L
