@@ -411,25 +411,39 @@ $(TOP_VIEWS)/txc_top.lef: $(TOP_VIEWS)/inputs.sha $(TOP_VIEW_SDC)
 	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TOP_VIEWS)/view_lef.log
 
 # One folder with what the chip takes: GDS, abstract, timing views,
-# routed netlists, the top's parasitics and its constraints, with the
-# tile's own files beside them for flat analysis.
+# synthesized and routed netlists, parasitics and constraints of the top,
+# with the tile's own files beside them for flat analysis. The kit has
+# one set of extraction rules, which the sign-off reads at SS, TT and FF,
+# so each level has one SPEF.
 HANDOFF := $(BUILD)/handoff
 
-# The idle check's power reports go with them. Their macro lines are the
-# memories' typical-only Liberty figures, which are estimates.
+# The idle check's power reports go with them, whole and by level. Their
+# macro lines are the memories' typical-only Liberty figures, which are
+# estimates.
 IDLE_POWER_REPORTS := $(BUILD)/checks/power/txc_top
+HANDOFF_POWER := $(foreach run,workload idle,$(foreach part,power macros levels,$(IDLE_POWER_REPORTS)/$(run)_$(part).rpt))
+
+# The manifest names the run, so the target stops before any build
+# without it.
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(RUN),)
+$(error make handoff needs the run's name, as in make handoff RUN=R9)
+endif
+endif
 
 handoff: top-final top-views check-idle-power
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/txc_top $(HANDOFF)/txc_tile $(HANDOFF)/power
-	cp $(IDLE_POWER_REPORTS)/workload_power.rpt $(IDLE_POWER_REPORTS)/workload_macros.rpt \
-	   $(IDLE_POWER_REPORTS)/idle_power.rpt $(IDLE_POWER_REPORTS)/idle_macros.rpt $(HANDOFF)/power/
-	echo "Macro power in these reports rests on the memories' typical-only Liberty views: an estimate." \
+	cp $(HANDOFF_POWER) $(HANDOFF)/power/
+	echo "Macro power in these reports, whole and by level, rests on the memories' typical-only Liberty views: an estimate." \
 	  > $(HANDOFF)/power/ESTIMATES.txt
 	cp $(TOP_FINAL)/txc_top.gds $(TOP_FINAL)/txc_top.v $(TOP_FINAL)/txc_top.spef $(TOP_VIEW_FILES) \
 	   constraints/txc_top_func.sdc constraints/txc_top_shift.sdc $(HANDOFF)/txc_top/
+	cp $(TOP)/synth/txc_top.v $(HANDOFF)/txc_top/txc_top_synth.v
 	cp $(TILE_FINAL)/txc_tile.gds $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef $(TILE_VIEW_FILES) \
 	   constraints/txc_tile_func.sdc constraints/txc_tile_shift.sdc $(HANDOFF)/txc_tile/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cp $(TILE)/synth/txc_tile.v $(HANDOFF)/txc_tile/txc_tile_synth.v
+	tclsh scripts/check_handoff.tcl $(HANDOFF)
+	scripts/handoff_manifest.sh $(RUN) $(HANDOFF)
 
 # ======================================================================
 # Change rounds on the routed databases

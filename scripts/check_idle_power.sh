@@ -165,13 +165,14 @@ wait "$idle_job" || fail "no idle window in $idle_activity"
 # ======================================================================
 
 lib_dir=$platform/lib/NLDM
+corner=TT
 libs=()
 for flavour in LVT SLVT RVT; do
-  libs+=("$lib_dir/asap7sc7p5t_SEQ_${flavour}_TT_nldm_220123.lib"
-         "$lib_dir/asap7sc7p5t_INVBUF_${flavour}_TT_nldm_220122.lib.gz"
-         "$lib_dir/asap7sc7p5t_SIMPLE_${flavour}_TT_nldm_211120.lib.gz"
-         "$lib_dir/asap7sc7p5t_AO_${flavour}_TT_nldm_211120.lib.gz"
-         "$lib_dir/asap7sc7p5t_OA_${flavour}_TT_nldm_211120.lib.gz")
+  libs+=("$lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib"
+         "$lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz"
+         "$lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz"
+         "$lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz"
+         "$lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz")
 done
 libs+=("$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeregfile_64x64.lib")
 for lib in "${libs[@]}"; do
@@ -183,7 +184,7 @@ declare -A windows=([workload]=$workload_window [idle]=$idle_window)
 declare -A jobs
 for run in workload idle; do
   LIB_FILES="${libs[*]}" NETLISTS="${netlists[*]}" DESIGN=$design SDC=$sdc SPEF_FILES="${spefs[*]}" \
-  SCOPE=$scope ACTIVITY=${windows[$run]} MACRO_PATTERN="fake*" REPORT=$build/$run \
+  SCOPE=$scope ACTIVITY=${windows[$run]} MACRO_PATTERN="fake*" CORNER=$corner REPORT=$build/$run \
     timeout "${POWER_SECONDS:-3600}" sta -no_init -exit -threads 1 "$root/scripts/idle_power.tcl" \
     > "$build/$run.log" 2>&1 &
   jobs[$run]=$!

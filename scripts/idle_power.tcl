@@ -165,3 +165,62 @@ set standard [expr {$group_power(Total) - $macro_power - $group_power(Pad)}]
 
 puts [format "POWER standard %.6e total %.6e macro %.6e macros %d annotated %d unannotated %d" \
         $standard $group_power(Total) $macro_power [llength $macros] $annotated $unannotated]
+
+# ======================================================================
+# Power by level
+# ======================================================================
+
+# Each hardened partition is a hierarchical instance of the top, and
+# every memory sits in the top's own logic. A memory found inside a
+# partition stops the run, since its power would be counted twice.
+set partitions {}
+foreach cell [get_cells *] {
+  if {[get_property $cell is_hierarchical]} {
+    lappend partitions $cell
+  }
+}
+foreach macro $macros {
+  foreach partition $partitions {
+    if {[string first "[get_full_name $partition]/" [get_full_name $macro]] == 0} {
+      error "memory [get_full_name $macro] inside partition [get_full_name $partition]"
+    }
+  }
+}
+
+set partition_rows {}
+set partition_power 0.0
+if {[llength $partitions]} {
+  report_power -instances $partitions -digits 6 > $::env(REPORT)_partitions.rpt
+  foreach line [split [read_report $::env(REPORT)_partitions.rpt] \n] {
+    if {[regexp "^\\s*$number\\s+$number\\s+$number\\s+$number\\s+(\\S+)\\s*$" $line -> \
+          internal switching leakage total name]} {
+      lappend partition_rows $name $total
+      set partition_power [expr {$partition_power + $total}]
+    }
+  }
+  if {[llength $partition_rows] != 2 * [llength $partitions]} {
+    error "[expr {[llength $partition_rows] / 2}] power rows for [llength $partitions] partitions"
+  }
+}
+
+set channel [open $::env(REPORT)_levels.rpt w]
+puts $channel "Power of the [file tail $::env(REPORT)] run by level, in mW at the $::env(CORNER) corner"
+puts $channel "Memory figures rest on typical-only Liberty views and are estimates."
+puts $channel ""
+set row_format "%-16s %-10s %16s %16s"
+puts $channel [format $row_format Instance Level "Standard cells" "Memories (est.)"]
+set level_power {}
+foreach {name power} [lsort -dictionary -stride 2 $partition_rows] {
+  set level [get_property [get_cells $name] ref_name]
+  set sum [expr {[dict exists $level_power $level] ? [dict get $level_power $level] : 0.0}]
+  dict set level_power $level [expr {$sum + $power}]
+  puts $channel [format $row_format $name $level [format %.4f [expr {$power * 1e3}]] [format %.4f 0]]
+}
+dict for {level power} $level_power {
+  puts $channel [format $row_format "every copy" $level [format %.4f [expr {$power * 1e3}]] [format %.4f 0]]
+}
+puts $channel [format $row_format "own cells" $::env(DESIGN) \
+                 [format %.4f [expr {($standard - $partition_power) * 1e3}]] [format %.4f [expr {$macro_power * 1e3}]]]
+puts $channel [format $row_format "whole block" $::env(DESIGN) \
+                 [format %.4f [expr {$standard * 1e3}]] [format %.4f [expr {$macro_power * 1e3}]]]
+close $channel
