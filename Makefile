@@ -564,12 +564,15 @@ check-idle-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.vcd
 SIGNOFF_CHECKS ?= $(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST)))
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) tile-final tile-views
 	$(MAKE) top-final
 	rm -f $(SIGNOFF_FAILED)
 	for level in txc_tile txc_top; do \
-	  signoff run -j $(THREADS) signoff/$$level.toml || echo "sign-off of $$level" >> $(SIGNOFF_FAILED); \
+	  signoff run -j $(THREADS) signoff/$$level.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$level" >> $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) -k $(SIGNOFF_CHECKS) || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
