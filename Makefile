@@ -530,6 +530,23 @@ check-flat-timing: $(TOP_FINAL)/txc_top.spef $(TILE_FINAL)/txc_tile.spef
 	scripts/check_flat_timing.sh $(TOP_FINAL)/txc_top.v $(TOP_FINAL)/txc_top.spef \
 	  $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef
 
+# load enables of the window path (plan section 5.3), read inside the RTL
+# hierarchy, which the sign-off's flattened mutant netlist does not keep
+LOAD_ENABLE_RUNS := "+test=idle" "+test=packets" "+test=reset" "+test=random +seed=1"
+
+check-load-enables:
+	cells=$$(scripts/cell_models.sh $(BUILD)/load_enables/cells | grep '_SEQ_.*_L\.v$$'); \
+	[ -s "$$cells" ] || exit 2; \
+	status=0; \
+	for run in $(LOAD_ENABLE_RUNS); do \
+	  log=$(BUILD)/load_enables/$$(echo "$$run" | tr -d "+" | tr " " ",").log; \
+	  SIM_TOP=txc_tb SIM_LISTS=tb/files.f SIM_FILES=tests/gating/txc_load_enable_check.sv \
+	  SIM_LIBRARIES="$$cells" SIM_PLUSARGS="$$run +period_ns=1" SIM_SECONDS=600 SIM_LOG=$$log $(SIMULATE) \
+	  && ! grep -q "BENCH FAIL" $$log && [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] \
+	  || { echo "load enables: $$run failed, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
 # idle against workload standard-cell power on the routed netlists
 ACTIVITY   := $(BUILD)/activity
 SIMULATE   := tools/simulate.sh
@@ -604,4 +621,5 @@ FORCE:
 test:
 	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test_txc_tile
 	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff_test_txc_top
+	$(MAKE) check-load-enables
 	$(MAKE) ci

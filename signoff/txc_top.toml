@@ -12,6 +12,18 @@ def   = "build/top/final/txc_top.def"
 gds   = "build/top/final/txc_top.gds"
 
 # ======================================================================
+# Benches
+# ======================================================================
+
+# Clock gate edges of plan section 5.2, read by a probe bound to the kit's
+# gate cell. The main bench's gate-level runs flatten the top's cells and
+# would leave its three gates without a probe, so the check runs here.
+[[extra_bench]]
+top      = "txc_tb"
+files    = ["tb/txc_model.sv", "tb/txc_tb.sv", "tests/gating/txc_gate_check.sv"]
+plusargs = ["+test=idle", "+test=packets", "+test=reset", "+test=random +seed=1", "+test=status_gap"]
+
+# ======================================================================
 # Modes
 # ======================================================================
 

@@ -205,6 +205,14 @@ package txc_model_pkg;
 
     int hom_term [16];
 
+    // activity of the last beat stepped, read by the gate and load enable checks
+    longint     beat_cycle = -1;
+    bit         beat_pixel;
+    bit         beat_window;
+    logic [7:0] beat_config;
+    bit         beat_swath_end;
+    bit         beat_status;
+
     function new();
       for (int e = 0; e < 16; e++) begin
         hom_term[e] = 256 / (1 + e * e);
@@ -266,6 +274,12 @@ package txc_model_pkg;
     // ------------------------------------------------------------------
 
     function void step(longint cycle, bit valid, bit packet, bit last, logic [135:0] data);
+      beat_cycle     = cycle;
+      beat_pixel     = 1'b0;
+      beat_window    = 1'b0;
+      beat_config    = '0;
+      beat_swath_end = 1'b0;
+      beat_status    = 1'b0;
       if (state == STATE_DRAIN && cycle >= swath_end_cycle + DRAIN) begin
         state = STATE_BUSY;
       end
@@ -319,6 +333,7 @@ package txc_model_pkg;
         OP_CFG_WRITE: begin
           if (configurable) begin
             write_register(mask, address, payload[31:0]);
+            beat_config = address[7] ? 8'd0 : mask;
           end else begin
             count_drop();
           end
@@ -350,6 +365,7 @@ package txc_model_pkg;
           if (state == STATE_OPEN) begin
             state           = STATE_DRAIN;
             swath_end_cycle = cycle;
+            beat_swath_end  = 1'b1;
             run_statistics(cycle);
           end else begin
             count_drop();
@@ -357,6 +373,7 @@ package txc_model_pkg;
         end
         OP_STATUS: begin
           if (!status_pending) begin
+            beat_status    = 1'b1;
             status_pending = 1'b1;
             status_from    = cycle + 2;
             status_word    = {WORD_STATUS, 6'd0, 10'(drop_count), 10'(framing_count),
@@ -404,6 +421,7 @@ package txc_model_pkg;
       if (last != (x == LINE_PIXELS - 1)) begin
         framing_count = saturate_counter(framing_count);
       end
+      beat_pixel = 1'b1;
 
       for (int k = 0; k < TAPS; k++) begin
         rows[k][w][x] = data[17 * k +: 8];
@@ -411,6 +429,7 @@ package txc_model_pkg;
 
       // classify and test every lane
       if (y >= WINDOW - 1 && x >= WINDOW - 1) begin
+        beat_window = 1'b1;
         word = '0;
         for (int k = 0; k < TAPS; k++) begin
           word[5 * k +: 5] = classify(k, $signed(data[17 * k + 8 +: 9]));

@@ -1583,6 +1583,28 @@ package txc_bench_pkg;
       wait_quiet();
     endtask
 
+    // STATUS inside a line, each followed by an idle gap while the line's
+    // results still leave
+    task run_status_gap();
+      int gaps [4] = '{1, 2, 16, 30};
+      fill_tables(8'hFF, 6);
+      pattern   = PATTERN_TEXTURE;
+      diff_mode = DIFF_RANDOM;
+      swath_start();
+      send_lines(WINDOW - 1);
+      for (int x = 0; x < LINE_PIXELS; x++) begin
+        if (x % 60 == 20) begin
+          status();
+          idle(gaps[x / 60]);
+        end
+        send_pixel(WINDOW - 1, x);
+      end
+      status();
+      idle(30);
+      swath_end();
+      wait_quiet();
+    endtask
+
     // ====================================================================
     // Main sequence
     // ====================================================================
@@ -1621,6 +1643,7 @@ package txc_bench_pkg;
         "idle":         run_idle();
         "segments":     run_segments();
         "random":       run_random();
+        "status_gap":   run_status_gap();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
