@@ -11,8 +11,10 @@ Design review record
 
 The plan was reviewed against the requirements alone, by working concrete cases
 through it. Each finding below was fixed in the plan or the specification
-before the RTL was written. A finding is closed when the test or run named in
-its row exists and passes. Bench runs are named by their `+test` argument.
+before the RTL was written, except DR-14 and DR-15, which came from the sign-
+off runs after the RTL freeze and changed the plan's clocking section and the
+top's clock tree, not the RTL. A finding is closed when the test or run named
+in its row exists and passes. Bench runs are named by their `+test` argument.
 
 The findings are listed below.
 
@@ -103,6 +105,18 @@ The findings are listed below.
      - minor
      - `wmask_in` is tied high, and about 1,100 hold cells are budgeted at the top.
      - top hold at FF after the clock tree, run R6 (941 hold cells, +6.9 ps)
+     - closed
+   * - DR-14
+     - Mutants that only hold a clock gate or a load enable open (90, 105, 107 and 109 of the top's control draw, 5 and 17 of its all-modules draw) change no port, so no bench run catches them and the gating that the idle limit rests on goes untested.
+     - minor
+     - Plan sections 5.2 and 5.3 give the edges that each gate passes and the edges at which the window registers load, from the beats and packets at the pins.
+     - top extra bench (gate check, catches 5, 17 and 109 on the flattened netlist, run R9), `make check-load-enables` (catches 90, 105 and 107 on the RTL)
+     - closed
+   * - DR-15
+     - Flat across both levels, `rst_n` reaches the decoder's position register with +2.8 ps of setup slack (run R8), because the top's registers see the clock 24 to 30 ps before the tiles' registers while the port budgets count from the mean over both.
+     - minor
+     - One buffer at the root of each subtree of top registers puts them level with the tiles' registers.
+     - flat timing, run R9 (worst setup +43.3 ps inside a tile, `rst_n` paths +99.4 ps, hold +7.2 ps)
      - closed
    * - SR-1
      - The variance msq - mean^2 from a truncated mean inflates the limit, so 900 differences of 41 and 100 of 40 give sigma 8 instead of 0, and a later difference of 60 is not flagged.

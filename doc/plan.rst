@@ -264,6 +264,17 @@ these registers. For a beat that completes a window, the window sums (pixel
 sum, sum of squares, contrast and homogeneity) load at edge 7 and the edge
 compare bits at edge 10.
 
+The gates and load enables are checked in simulation against this section.
+An extra bench in the top's sign-off configuration (runs `idle`, `packets`,
+`reset`, `random` and `status_gap`) follows every clock gate through a probe
+bound to the kit's gate cell and checks, at every edge, that each gate passes
+exactly the edges of the table in section 5.2, from the reference model's
+record of accepted beats, packets, turnarounds and status words. Because it
+names no instance inside the design, it runs on the RTL and on the sign-off's
+flattened netlist of the mutant check. `make check-load-enables` runs the
+same four runs on the RTL with a check of the window sums and edge compare
+bits against section 5.3, which needs the RTL hierarchy.
+
 5.4 Scan
 --------
 
