@@ -11,10 +11,11 @@ Design review record
 
 The plan was reviewed against the requirements alone, by working concrete cases
 through it. Each finding below was fixed in the plan or the specification
-before the RTL was written, except DR-14 and DR-15, which came from the sign-
-off runs after the RTL freeze and changed the plan's clocking section and the
-top's clock tree, not the RTL. A finding is closed when the test or run named
-in its row exists and passes. Bench runs are named by their `+test` argument.
+before the RTL was written, except DR-14 and DR-15, which came from the
+sign-off runs after the RTL freeze and changed the plan's clocking section and
+the top's clock tree, not the RTL. A finding is closed when the test or run
+named in its row exists and passes. Bench runs are named by their `+test`
+argument.
 
 The findings are listed below.
 
