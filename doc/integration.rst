@@ -10,9 +10,16 @@ Jambiya-TXC texture classifier: integration
 ========
 
 `txc_top` is delivered as one hardened block with its eight `txc_tile` copies
-and fifteen memories inside. `make handoff` collects what the chip needs in
-one folder, with a checksum for every file. The figures in this document come
-from run R8 of the run table and are repeated by `make signoff`.
+and fifteen memories inside. `make handoff RUN=NAME` collects what the chip
+needs in one folder, checks that the views agree with each other on every pin
+and that the pins sit on their specified edges, and writes a manifest with the
+size and checksum of every file and the commit and run it came from. The
+figures in this document come from run R10 of the run table, `make signoff`
+and `make handoff RUN=R10` from a clean clone of commit caa08f0.
+
+The top is not signed off. Its sign-off is SIGNOFF OPEN on one item, the
+control draw of the mutant check (13 of 20 caught, 14 needed), and every
+other check of both levels passes. The tile is signed off.
 
 The hand-off folder contains the files below.
 
@@ -25,15 +32,21 @@ File                Contents
 `txc_top_TT.lib`    timing view at the typical corner
 `txc_top_FF.lib`    timing view at FF, for hold
 `txc_top.v`         routed netlist, the tiles as instances of `txc_tile`
+`txc_top_synth.v`   synthesized netlist, before scan and layout
 `txc_top.spef`      extracted parasitics of the top's own nets
 `txc_top_*.sdc`     the block's constraints in the functional and shift modes
 `txc_tile/`         the same set for the tile, for flat analysis
-`power/`            workload and idle power reports of the routed netlists
+`power/`            workload and idle power of the routed netlists, whole and by
+                    level, with the memories' figures apart
+`MANIFEST`          every file with its size and SHA-256, the commit and the run
 =================== ===============================================================
 
-Each timing view was written in a session with only its own corner loaded,
-from the functional constraints without the port driving cell. The memories
-have typical-only models, so every figure that passes through a memory is an
+The kit has one set of extraction rules, which the sign-off reads at SS, TT
+and FF, so each level has one SPEF for every corner. Each timing view was
+written in a session with only its own corner loaded, from the functional
+constraints without the port driving cell, and carries the port budgets as
+timing arcs and the clock pin's insertion delay. The memories have
+typical-only models, so every figure that passes through a memory is an
 estimate.
 
 2. Physical
@@ -65,14 +78,17 @@ grid along their length.
 
 There is one clock, `clk`, at 1.0 GHz in the functional mode and 100 MHz in
 the shift mode. The block's registers see the clock later than the pin by
-the latencies below, the mean over every register of the top and the tiles.
+the latencies below, the mean over the registers that the sign-off's port
+budgets count from. The top's own registers are built level with the tiles'
+registers, so the flat analysis of both levels and the top's own analysis
+count from nearly the same arrival.
 
 =============== ===============
 Corner          Mean latency
 =============== ===============
-SS              411 ps
-TT              300 ps
-FF              237 ps
+SS              439 ps
+TT              321 ps
+FF              253 ps
 =============== ===============
 
 The chip's tree should deliver `clk` so that the block's registers and the
@@ -97,7 +113,7 @@ cycles with the clock running. Beats on the tap port are ignored while
 
 Scan is full, with eight chains. Chain k runs from `scan_in[k]` through the
 top's own share of flops and a lockup latch into tile k's four chains, and
-leaves at `scan_out[k]`. The chains of run R8 are shown below. An inverting
+leaves at `scan_out[k]`. The chains of run R10 are shown below. An inverting
 chain returns the complement of what was shifted in, since the kit's scan
 flop has only an inverted output.
 
@@ -115,22 +131,53 @@ is clocked in the shift mode.
 5. Power
 ========
 
-The power figures of run R8 are given below. Every memory's figure is its
-Liberty figure, and the static drop adds the specification's estimates of 4 mW
-for each 256x64 memory and 2 mW for each 64x64 memory. Both are estimates.
+The power figures of run R10 are given below, at the typical corner. Every
+memory's figure is its Liberty figure, and the static drop adds the
+specification's estimates of 4 mW for each 256x64 memory and 2 mW for each
+64x64 memory. Both are estimates.
 
 =================================== ===================================
 Figure                              Value
 =================================== ===================================
-workload, block with tiles          159.4 mW at the typical corner
-workload, standard cells            56.9 mW
-idle, standard cells                4.2 mW (7.3% of the workload's)
-idle, memories                      45.0 mW, the segment tables clocked
+workload, block with tiles          159.4 mW
+workload, standard cells            56.95 mW
+idle, standard cells                4.18 mW (7.34% of the workload's)
+idle, memories                      44.97 mW, the segment tables clocked
 static drop, top and tile           0.92% and 0.23% of the supply
 static drop, top from 50 um bumps   2.00%, a probe with assumed bumps
 =================================== ===================================
 
-The sign-off's drop figures take every M9 strap at the supply along its
-whole length. Fed instead at points 50 um apart for each net on the straps,
-the top drops 2.00%, which is its whole 2.0% share of the specification's 3%
-a rail. A chip grid that feeds the straps less densely must allow for more.
+The standard-cell power splits between the levels as below. The hand-off's
+power reports give each tile copy apart.
+
+=================== =============== =============== ===============
+Run                 Eight tiles     Top's own cells Memories (est.)
+=================== =============== =============== ===============
+workload            51.20 mW        5.75 mW         58.01 mW
+idle                2.63 mW         1.56 mW         44.97 mW
+=================== =============== =============== ===============
+
+The specification's static drop limit of 3% a rail is shared as 1.0% in the
+tile and 2.0% at the top, since the drops add. The tile's grid reaches M6,
+which holds its supply pins. The top's grid runs on M8 and M9, with M5 straps
+over the memories, and drops to the tiles' M6 pins and the memories' supply
+pins. The block's supply pins are its M9 straps. The sign-off's drop figures
+take every M9 strap at the supply along its whole length. Fed instead
+at points 50 um apart for each net on the straps, the R8 layout dropped
+2.00%, its whole 2.0% share, and that probe was not repeated on R10. A chip
+grid that feeds the straps less densely must allow for more.
+
+6. Open items
+=============
+
+The block's open items are listed below.
+
+- The top's mutant check catches 13 of 20 mutants of its control draw, one
+  short of the bar, so the top is not signed off. The three that the
+  project's own RTL check catches and the sign-off's flattened simulation
+  cannot see only reload window registers between windows, and four need
+  longer runs or shorter resets than the bench has (runs/r9_closure.rst).
+- The drop from the chip's bumps depends on the chip's bump map, which the
+  specification does not give.
+- Power figures leave out glitch power and rest on the memories' Liberty
+  figures and the specification's estimates.

@@ -23,15 +23,15 @@ txc_top,bench_idle_start_ns,3710.5
 txc_top,bench_latency_cycles,17
 txc_top,bench_pixels_per_cycle,8
 txc_top,bench_turnaround_cycles,1366
-txc_top,cell_area_um2,2241.65
+txc_top,cell_area_um2,2244.98
 txc_top,core_area_um2,78550
 txc_top,die_area_um2,79840.1
 txc_top,excepted_endpoints,0
 txc_top,exceptions,2
-txc_top,hold_slack_ns,0.006694
+txc_top,hold_slack_ns,0.010224
 txc_top,period_ns,1
-txc_top,power_mw,159.354
-txc_top,setup_slack_ns,0.035808
+txc_top,power_mw,159.375
+txc_top,setup_slack_ns,0.075066
 txc_top,synth_cells,8490
 txc_top,timed_endpoints,11392
-txc_top,wire_length_um,362663
+txc_top,wire_length_um,361995
