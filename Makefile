@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
+.PHONY: FORCE ci probe-bumps tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff
@@ -593,6 +593,22 @@ signoff:
 	done
 	$(MAKE) -k $(SIGNOFF_CHECKS) || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# ======================================================================
+# Bump probe
+# ======================================================================
+
+# The sign-off feeds the top's drop over every M9 strap. This probe runs the
+# sign-off's power and drop checks once more on a generated copy of the
+# top's configuration, fed from an assumed bump grid (scripts/bump_probe.py).
+# The top's power counts each tile by its own sign-off, so the tile's must
+# be under build/signoff, as `make signoff` leaves it.
+PROBE := $(BUILD)/probe
+
+probe-bumps: $(TOP_FINAL)/txc_top.def
+	mkdir -p $(PROBE)
+	python3 scripts/bump_probe.py $< signoff/txc_top.toml $(PROBE)/txc_top_bumps.toml
+	signoff run -j $(THREADS) $(PROBE)/txc_top_bumps.toml --only power,ir --out $(PROBE)/out
 
 # ======================================================================
 # CI
