@@ -15,7 +15,9 @@ needs in one folder, checks that the views agree with each other on every pin
 and that the pins sit on their specified edges, and writes a manifest with the
 size and checksum of every file and the commit and run it came from. The
 figures in this document come from run R10 of the run table, `make signoff`
-and `make handoff RUN=R10` from a clean clone of commit caa08f0.
+and `make handoff RUN=R10` from a clean clone of commit caa08f0. Run R11
+repeated both from a clean clone of commit 5ee2a3c on another machine and
+gave the same figures.
 
 The top is not signed off. Its sign-off is SIGNOFF OPEN on one item, the
 control draw of the mutant check (13 of 20 caught, 14 needed), and every
@@ -144,7 +146,7 @@ workload, standard cells            56.95 mW
 idle, standard cells                4.18 mW (7.34% of the workload's)
 idle, memories                      44.97 mW, the segment tables clocked
 static drop, top and tile           0.92% and 0.23% of the supply
-static drop, top from 50 um bumps   2.00%, a probe with assumed bumps
+static drop, top from 50 um bumps   2.00% (VDD), a probe with assumed bumps
 =================================== ===================================
 
 The standard-cell power splits between the levels as below. The hand-off's
@@ -163,9 +165,11 @@ which holds its supply pins. The top's grid runs on M8 and M9, with M5 straps
 over the memories, and drops to the tiles' M6 pins and the memories' supply
 pins. The block's supply pins are its M9 straps. The sign-off's drop figures
 take every M9 strap at the supply along its whole length. Fed instead
-at points 50 um apart for each net on the straps, the R8 layout dropped
-2.00%, its whole 2.0% share, and that probe was not repeated on R10. A chip
-grid that feeds the straps less densely must allow for more.
+at points 50 um apart for each net on the straps (`make probe-bumps`, 32
+points for VDD and 28 for VSS), the layout of R10 and R11 dropped 1.997% on
+VDD, its whole 2.0% share, and 1.79% on VSS, both at the table memories
+(probe of run R11). A chip grid that feeds the straps less densely must
+allow for more.
 
 6. Open items
 =============
