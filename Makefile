@@ -13,7 +13,8 @@ SHELL := /bin/bash
 .PHONY: FORCE ci probe-bumps tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
-        top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff
+        top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
+        eco-sources top-eco-synth top-eco-route top-eco-final
 
 BUILD := build
 TILE  := $(BUILD)/tile
@@ -462,6 +463,89 @@ top-eco: $(TOP_ROUTE)/fill.odb
 	mkdir -p $(TOP)/eco $(TOP)/report/eco
 	$(top_route_env) STAGE=eco IN_DB=$< OUT_DB=$(TOP)/eco/txc_top.odb REPORT_DIR=$(TOP)/report/eco $(eco_edits) \
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(TOP)/eco/eco.log
+
+# ======================================================================
+# Release 1.1: memory clock gates as a change on the routed 1.0 top
+# ======================================================================
+
+# rtl/ and tests/ stay as 1.0 has them. The patches in eco/ are applied
+# to copies of both under build/eco, which the 1.1 synthesis, the 1.1
+# sign-off configuration and its extra bench read.
+ECO          := $(BUILD)/eco
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+TOP_ECO      := $(BUILD)/top_eco
+TOP_ECO_RTL  := $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
+TOP_ECO_ROUTE := $(TOP_ECO)/route
+TOP_ECO_FINAL := $(TOP_ECO)/final
+
+$(ECO)/sources.sha: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tests/*/*)) $(ECO_PATCHES),)
+
+$(ECO)/patched: $(ECO)/sources.sha
+	rm -rf $(ECO)/rtl $(ECO)/tests
+	cp -r rtl tests $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO)/patched
+
+$(TOP_ECO)/synth/inputs.sha: $(ECO)/patched $(TILE_VIEWS)/txc_tile_SS.lib FORCE
+	$(call stamp,$(TOP_ECO_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE))
+
+$(TOP_ECO)/synth/txc_top.v: $(TOP_ECO)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	SYNTH_TOP=txc_top SYNTH_OUT_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_ECO_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_HELPER_DIR=$(SDC_HELPER) \
+	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+
+top-eco-synth: $(TOP_ECO)/synth/txc_top.v
+
+# The cells that the 1.1 netlist adds to the 1.0 netlist, with the pins
+# that each one takes over, as a list for the change stage.
+$(TOP_ECO)/changes.tcl: $(TOP_ECO)/synth/txc_top.v $(TOP)/synth/txc_top.v flow/eco_changes.py
+	python3 flow/eco_changes.py $(TOP)/synth/txc_top.v $< $(TOP_LIBS) > $@.new && mv $@.new $@
+
+# The change stage starts from the routed 1.0 top, adds the new cells
+# beside the pins they drive with every 1.0 cell locked, and routes only
+# the nets that changed. A second round, on the extracted wires of the
+# first, puts delay cells in front of the memory inputs whose hold the
+# later memory clock leaves under the flow's margin.
+$(TOP_ECO_ROUTE)/gates.sha: $(TOP_ROUTE)/fill.odb $(TOP_ECO)/changes.tcl FORCE
+	$(call stamp,$(TOP_ROUTE)/fill.odb $(TOP_ECO)/changes.tcl flow/eco_gates.tcl $(TOP_ROUTE_SCRIPTS),$(TOP_LIBS) $(call top_corner_libs,FF))
+
+$(TOP_ECO_ROUTE)/gates.odb: $(TOP_ECO_ROUTE)/gates.sha
+	mkdir -p $(TOP_ECO)/report/gates
+	$(top_route_env) LOG_DIR=$(TOP_ECO_ROUTE) STAGE=eco_gates IN_DB=$(TOP_ROUTE)/fill.odb ECO_CHANGES=$(TOP_ECO)/changes.tcl 	OUT_DB=$@ REPORT_DIR=$(TOP_ECO)/report/gates $(LAYOUT) flow/eco_gates.tcl 2>&1 | tee $(TOP_ECO_ROUTE)/eco_gates.log
+
+$(TOP_ECO_ROUTE)/gates.spef: $(TOP_ECO_ROUTE)/gates.odb flow/extract.tcl $(TOP_STAGE_SCRIPTS)
+	$(top_route_env) LOG_DIR=$(TOP_ECO_ROUTE) STAGE=extract_gates IN_DB=$< OUT_SPEF=$@ 	$(LAYOUT) flow/extract.tcl 2>&1 | tee $(TOP_ECO_ROUTE)/extract_gates.log
+
+$(TOP_ECO_ROUTE)/fill.odb: $(TOP_ECO_ROUTE)/gates.spef flow/eco_hold.tcl
+	mkdir -p $(TOP_ECO)/report/hold $(TOP_ECO_FINAL)
+	$(top_route_env) LOG_DIR=$(TOP_ECO_ROUTE) FINAL_DEF=$(TOP_ECO_FINAL)/txc_top.def STAGE=eco_hold 	IN_DB=$(TOP_ECO_ROUTE)/gates.odb SPEF=$< OUT_DB=$@ REPORT_DIR=$(TOP_ECO)/report/hold 	$(LAYOUT) flow/eco_hold.tcl 2>&1 | tee $(TOP_ECO_ROUTE)/eco_hold.log
+
+$(TOP_ECO_FINAL)/txc_top.def $(TOP_ECO_FINAL)/txc_top.v: $(TOP_ECO_ROUTE)/fill.odb ;
+
+$(TOP_ECO_FINAL)/txc_top.spef: $(TOP_ECO_ROUTE)/fill.odb flow/extract.tcl $(TOP_STAGE_SCRIPTS)
+	$(top_route_env) LOG_DIR=$(TOP_ECO_ROUTE) STAGE=extract IN_DB=$< OUT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(TOP_ECO_ROUTE)/extract.log
+
+$(TOP_ECO)/report/final/summary_%.txt: $(TOP_ECO_FINAL)/txc_top.spef flow/final_report.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEW_FILES)
+	mkdir -p $(@D)
+	$(top_base) LOG_DIR=$(@D) STAGE=report_$* CLOCK_TREE_BUILT=1 IN_DB=$(TOP_ECO_ROUTE)/fill.odb SPEF=$< \
+	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call top_corner_libs,$(call corner_of,$*))" \
+	SDC=constraints/txc_top_$(call mode_of,$*).sdc REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
+
+$(TOP_ECO_FINAL)/txc_top.gds: $(TOP_ECO_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.gds flow/gds_merge.py
+	$(call gds_merge,$<,$(TOP_LEFS),$(KIT_GDS) $(TILE_FINAL)/txc_tile.gds,txc_top,$@) 2>&1 | tee $(TOP_ECO_FINAL)/gds_merge.log
+
+$(TOP_ECO)/txc_top.png: $(TOP_ECO_FINAL)/txc_top.def flow/picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(TOP_ECO_FINAL)/picture.log
+
+top-eco-route: $(TOP_ECO_ROUTE)/fill.odb
+
+top-eco-final: $(TOP_ECO)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(TOP_ECO)/report/final/summary_$(run).txt) \
+               $(TOP_ECO_FINAL)/txc_top.gds
 
 # sign-off of constraints and taps, on the synthesized and the placed top
 TOP_SIGNOFF ?= signoff/txc_top.toml

@@ -175,6 +175,19 @@ set cts_memory_lead         30
 set cts_memory_reach        40
 
 # ======================================================================
+# Memory clock gates of release 1.1
+# ======================================================================
+
+# A table's read and write clock pins share one memory clock buffer, so
+# one of its two gates drives its pin itself from the buffer's input.
+# The write clock takes that place, since its port has 71 timed inputs
+# against the read port's 7 and a gate strong enough to drive the pin
+# adds the least to its edge. ICGx8DC keeps that edge within the clock
+# slew limit, where the synthesized ICGx2 gave 103 ps at TT.
+set eco_direct_pins   {wclk}
+set eco_direct_master ICGx8DC_ASAP7_75t_L
+
+# ======================================================================
 # Timing repair
 # ======================================================================
 
