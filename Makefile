@@ -14,7 +14,7 @@ SHELL := /bin/bash
         tile-cts tile-repair tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
-        eco-sources top-eco-synth top-eco-route top-eco-final
+        eco-sources top-eco-synth top-eco-route top-eco-final signoff-1.0
 
 BUILD := build
 TILE  := $(BUILD)/tile
@@ -383,19 +383,40 @@ $(TOP)/txc_top.png: $(TOP_FINAL)/txc_top.def flow/picture.tcl
 top-final: $(TOP)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(TOP)/report/final/summary_$(run).txt) $(TOP_FINAL)/txc_top.gds
 
 # ======================================================================
+# Released top
+# ======================================================================
+
+# The top that the hand-off and the own checks read is release 1.1, the
+# routed 1.0 top with its memory clock gates, built from the patched
+# copies of the sources under build/eco. CHECK_TOP=build/top runs them on
+# the 1.0 top and the sources as they stand.
+CHECK_TOP       ?= $(BUILD)/top_eco
+CHECK_TOP_FINAL := $(CHECK_TOP)/final
+CHECK_BUILD     := $(BUILD)/checks/$(notdir $(CHECK_TOP))
+ifeq ($(notdir $(CHECK_TOP)),top_eco)
+CHECK_SOURCES     := $(BUILD)/eco
+CHECK_SOURCE_DEPS := $(BUILD)/eco/patched
+IDLE_TOTAL_LIMIT  := 15
+else
+CHECK_SOURCES     := .
+CHECK_SOURCE_DEPS :=
+IDLE_TOTAL_LIMIT  :=
+endif
+
+# ======================================================================
 # Hand-off
 # ======================================================================
 
 # The top's own views for the chip: an abstract, and a timing view for
 # each corner written in a session of its own from the routed top with
 # its extracted wires, from constraints without the port driver.
-TOP_VIEWS     := $(TOP)/views
+TOP_VIEWS     := $(CHECK_TOP)/views
 TOP_VIEW_SDC  := $(TOP_VIEWS)/txc_top_views.sdc
 TOP_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/txc_top_$(corner).lib) $(TOP_VIEWS)/txc_top.lef
 
 top-views: $(TOP_VIEW_FILES)
 
-$(TOP_VIEWS)/inputs.sha: $(TOP_ROUTE)/fill.odb $(TOP_FINAL)/txc_top.spef FORCE
+$(TOP_VIEWS)/inputs.sha: $(CHECK_TOP)/route/fill.odb $(CHECK_TOP_FINAL)/txc_top.spef FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEW_FILES),$(foreach corner,$(VIEW_CORNERS),$(call top_corner_libs,$(corner))))
 
 $(TOP_VIEW_SDC): $(TOP_VIEWS)/inputs.sha
@@ -403,12 +424,12 @@ $(TOP_VIEW_SDC): $(TOP_VIEWS)/inputs.sha
 
 $(TOP_VIEWS)/txc_top_%.lib: $(TOP_VIEWS)/inputs.sha $(TOP_VIEW_SDC)
 	$(top_base) SDC=$(TOP_VIEW_SDC) LOG_DIR=$(TOP_VIEWS) STAGE=view_$* CORNER=$* LIB_FILES="$(call top_corner_libs,$*)" \
-	CLOCK_TREE_BUILT=1 IN_DB=$(TOP_ROUTE)/fill.odb SPEF=$(TOP_FINAL)/txc_top.spef OUT_LIB=$@ \
+	CLOCK_TREE_BUILT=1 IN_DB=$(CHECK_TOP)/route/fill.odb SPEF=$(CHECK_TOP_FINAL)/txc_top.spef OUT_LIB=$@ \
 	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TOP_VIEWS)/view_$*.log
 
 $(TOP_VIEWS)/txc_top.lef: $(TOP_VIEWS)/inputs.sha $(TOP_VIEW_SDC)
 	$(top_base) SDC=$(TOP_VIEW_SDC) LOG_DIR=$(TOP_VIEWS) STAGE=view_lef LIB_FILES="$(TOP_LIBS)" \
-	CLOCK_TREE_BUILT=1 IN_DB=$(TOP_ROUTE)/fill.odb OUT_LEF=$@ \
+	CLOCK_TREE_BUILT=1 IN_DB=$(CHECK_TOP)/route/fill.odb OUT_LEF=$@ \
 	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(TOP_VIEWS)/view_lef.log
 
 # One folder with what the chip takes: GDS, abstract, timing views,
@@ -421,7 +442,7 @@ HANDOFF := $(BUILD)/handoff
 # The idle check's power reports go with them, whole and by level. Their
 # macro lines are the memories' typical-only Liberty figures, which are
 # estimates.
-IDLE_POWER_REPORTS := $(BUILD)/checks/power/txc_top
+IDLE_POWER_REPORTS := $(CHECK_BUILD)/power/txc_top
 HANDOFF_POWER := $(foreach run,workload idle,$(foreach part,power macros levels,$(IDLE_POWER_REPORTS)/$(run)_$(part).rpt))
 
 # The manifest names the run, so the target stops before any build
@@ -432,14 +453,14 @@ $(error make handoff needs the run's name, as in make handoff RUN=R9)
 endif
 endif
 
-handoff: top-final top-views check-idle-power
+handoff: $(CHECK_TOP_FINAL)/txc_top.gds top-views check-idle-power
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/txc_top $(HANDOFF)/txc_tile $(HANDOFF)/power
 	cp $(HANDOFF_POWER) $(HANDOFF)/power/
 	echo "Macro power in these reports, whole and by level, rests on the memories' typical-only Liberty views: an estimate." \
 	  > $(HANDOFF)/power/ESTIMATES.txt
-	cp $(TOP_FINAL)/txc_top.gds $(TOP_FINAL)/txc_top.v $(TOP_FINAL)/txc_top.spef $(TOP_VIEW_FILES) \
+	cp $(CHECK_TOP_FINAL)/txc_top.gds $(CHECK_TOP_FINAL)/txc_top.v $(CHECK_TOP_FINAL)/txc_top.spef $(TOP_VIEW_FILES) \
 	   constraints/txc_top_func.sdc constraints/txc_top_shift.sdc $(HANDOFF)/txc_top/
-	cp $(TOP)/synth/txc_top.v $(HANDOFF)/txc_top/txc_top_synth.v
+	cp $(CHECK_TOP)/synth/txc_top.v $(HANDOFF)/txc_top/txc_top_synth.v
 	cp $(TILE_FINAL)/txc_tile.gds $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef $(TILE_VIEW_FILES) \
 	   constraints/txc_tile_func.sdc constraints/txc_tile_shift.sdc $(HANDOFF)/txc_tile/
 	cp $(TILE)/synth/txc_tile.v $(HANDOFF)/txc_tile/txc_tile_synth.v
@@ -479,11 +500,11 @@ TOP_ECO_ROUTE := $(TOP_ECO)/route
 TOP_ECO_FINAL := $(TOP_ECO)/final
 
 $(ECO)/sources.sha: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv tests/*/*)) $(ECO_PATCHES),)
+	$(call stamp,$(sort $(wildcard rtl/*.sv tests/*/* tb/* models/*)) $(ECO_PATCHES),)
 
 $(ECO)/patched: $(ECO)/sources.sha
-	rm -rf $(ECO)/rtl $(ECO)/tests
-	cp -r rtl tests $(ECO)/
+	rm -rf $(ECO)/rtl $(ECO)/tests $(ECO)/tb $(ECO)/models
+	cp -r rtl tests tb models $(ECO)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
@@ -587,44 +608,44 @@ check-vt-top: $(TOP_VT_NETLISTS)
 $(TOP_PLACE)/detail_place.v: $(TOP_PLACE)/detail_place.odb
 
 # the same floorplan and threshold-flavour checks on the routed layouts
-check-floorplan-routed: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
+check-floorplan-routed: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def
 	$(MAKE) check-floorplan TILE_PLACE_CHECK_DEF=$(TILE_FINAL)/txc_tile.def
-	$(MAKE) check-floorplan-top TOP_CHECK_DEF=$(TOP_FINAL)/txc_top.def
+	$(MAKE) check-floorplan-top TOP_CHECK_DEF=$(CHECK_TOP_FINAL)/txc_top.def
 
-check-vt-routed: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
-	tclsh scripts/vt_share.tcl 25 $(TILE_FINAL)/txc_tile.v $(TOP_FINAL)/txc_top.v
+check-vt-routed: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def
+	tclsh scripts/vt_share.tcl 25 $(TILE_FINAL)/txc_tile.v $(CHECK_TOP_FINAL)/txc_top.v
 
 # four-state reset, RTL and routed netlists of both levels
-check-reset: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
-	status=0; \
+check-reset: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def $(CHECK_SOURCE_DEPS)
+	status=0; export RESET_RTL_LIST=$(CHECK_SOURCES)/tests/reset/rtl.f; \
 	for args in txc_tile txc_top "txc_tile $(TILE_FINAL)/txc_tile.v" \
-	            "txc_top $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v"; do \
+	            "txc_top $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v"; do \
 	  scripts/check_reset.sh $$args || status=1; \
 	done; \
 	exit $$status
 
 # scan shift through every chain of the routed netlists
-check-scan: $(TILE_FINAL)/txc_tile.def $(TOP_FINAL)/txc_top.def
+check-scan: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def
 	scripts/check_scan.sh txc_tile $(TILE_FINAL)/txc_tile.v
-	scripts/check_scan.sh txc_top $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
+	scripts/check_scan.sh txc_top $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
 
 # setup at SS and hold at FF of the routed top with the routed tile's
 # netlist and parasitics in place of its view, both modes
-check-flat-timing: $(TOP_FINAL)/txc_top.spef $(TILE_FINAL)/txc_tile.spef
-	scripts/check_flat_timing.sh $(TOP_FINAL)/txc_top.v $(TOP_FINAL)/txc_top.spef \
+check-flat-timing: $(CHECK_TOP_FINAL)/txc_top.spef $(TILE_FINAL)/txc_tile.spef
+	scripts/check_flat_timing.sh $(CHECK_TOP_FINAL)/txc_top.v $(CHECK_TOP_FINAL)/txc_top.spef \
 	  $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef
 
 # load enables of the window path (plan section 5.3), read inside the RTL
 # hierarchy, which the sign-off's flattened mutant netlist does not keep
 LOAD_ENABLE_RUNS := "+test=idle" "+test=packets" "+test=reset" "+test=random +seed=1"
 
-check-load-enables:
+check-load-enables: $(CHECK_SOURCE_DEPS)
 	cells=$$(scripts/cell_models.sh $(BUILD)/load_enables/cells | grep '_SEQ_.*_L\.v$$'); \
 	[ -s "$$cells" ] || exit 2; \
 	status=0; \
 	for run in $(LOAD_ENABLE_RUNS); do \
 	  log=$(BUILD)/load_enables/$$(echo "$$run" | tr -d "+" | tr " " ",").log; \
-	  SIM_TOP=txc_tb SIM_LISTS=tb/files.f SIM_FILES=tests/gating/txc_load_enable_check.sv \
+	  SIM_TOP=txc_tb SIM_LISTS=$(CHECK_SOURCES)/tb/files.f SIM_FILES=$(CHECK_SOURCES)/tests/gating/txc_load_enable_check.sv \
 	  SIM_LIBRARIES="$$cells" SIM_PLUSARGS="$$run +period_ns=1" SIM_SECONDS=600 SIM_LOG=$$log $(SIMULATE) \
 	  && ! grep -q "BENCH FAIL" $$log && [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] \
 	  || { echo "load enables: $$run failed, see $$log"; status=1; }; \
@@ -632,35 +653,36 @@ check-load-enables:
 	exit $$status
 
 # idle against workload standard-cell power on the routed netlists
-ACTIVITY   := $(BUILD)/activity
+ACTIVITY   := $(CHECK_BUILD)/activity
 SIMULATE   := tools/simulate.sh
 bench_gate = SIM_TOP=txc_tb SIM_GATE=1 SIM_SECONDS=3600 \
-             SIM_FILES="rtl/txc_pkg.sv $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v tb/txc_model.sv tb/txc_tb.sv" \
+             SIM_FILES="rtl/txc_pkg.sv $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v tb/txc_model.sv tb/txc_tb.sv" \
              SIM_LIBRARIES="$$(cat $(ACTIVITY)/cells.txt) models/fakeram_256x64.v models/fakeregfile_64x64.v"
 
 $(ACTIVITY)/cells.txt:
 	mkdir -p $(@D)
 	scripts/cell_models.sh $(@D)/cells > $@
 
-$(ACTIVITY)/workload.saif: $(TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
+$(ACTIVITY)/workload.saif: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
 	$(bench_gate) SIM_LOG=$(ACTIVITY)/workload.log SIM_SAIF=$@ SIM_PLUSARGS=+test=workload $(SIMULATE)
 
-$(ACTIVITY)/idle.vcd: $(TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
+$(ACTIVITY)/idle.vcd: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
 	$(bench_gate) SIM_LOG=$(ACTIVITY)/idle.log SIM_VCD=$@ SIM_PLUSARGS=+test=idle $(SIMULATE)
 
 check-idle-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.vcd
-	scripts/check_idle_power.sh --design txc_top --scope txc_tb/dut --sdc $(TOP_SDC) --spef $(TOP_FINAL)/txc_top.spef \
+	BUILD=$(abspath $(CHECK_BUILD)) scripts/check_idle_power.sh $(if $(IDLE_TOTAL_LIMIT),--total-limit $(IDLE_TOTAL_LIMIT)) --design txc_top --scope txc_tb/dut --sdc $(TOP_SDC) --spef $(CHECK_TOP_FINAL)/txc_top.spef \
 	  $(foreach k,0 1 2 3 4 5 6 7,--spef u_tile$(k)=$(TILE_FINAL)/txc_tile.spef) \
 	  --workload $< $(ACTIVITY)/workload.log --idle $(ACTIVITY)/idle.vcd $(ACTIVITY)/idle.log \
-	  $(TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
+	  $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
 
 # ======================================================================
 # Sign-off
 # ======================================================================
 
-# Every level is built to GDS, then signed off one at a time, since a
-# level's sign-off can take much of the machine's memory. The top's run
-# reads the tile's. Every level and every own check runs even when one
+# Every level is built to GDS, the 1.0 top as the start of release 1.1's
+# change, then the tile and the 1.1 top are signed off one at a time,
+# since a level's sign-off can take much of the machine's memory. The
+# top's run reads the tile's. Every level and every own check runs even when one
 # fails, and the target fails at the end if any did.
 SIGNOFF_CHECKS ?= $(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST)))
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
@@ -671,12 +693,17 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) tile-final tile-views
 	$(MAKE) top-final
+	$(MAKE) top-eco-final
 	rm -f $(SIGNOFF_FAILED)
-	for level in txc_tile txc_top; do \
-	  signoff run -j $(THREADS) signoff/$$level.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$level" >> $(SIGNOFF_FAILED); \
+	for config in txc_tile txc_top_eco; do \
+	  signoff run -j $(THREADS) signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$config" >> $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) -k $(SIGNOFF_CHECKS) || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# The 1.0 top's own sign-off, after make signoff has signed off the tile.
+signoff-1.0:
+	signoff run -j $(THREADS) signoff/txc_top.toml $(SIGNOFF_FLAGS)
 
 # ======================================================================
 # Bump probe
@@ -721,5 +748,7 @@ FORCE:
 test:
 	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test_txc_tile
 	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff_test_txc_top
+	$(MAKE) eco-sources
+	signoff run signoff/txc_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top_eco
 	$(MAKE) check-load-enables
 	$(MAKE) ci

@@ -137,3 +137,79 @@ The findings are listed below.
      - Packets never interleave, and a status word waits for the statistics packet's last word.
      - bench `statistics`
      - closed
+
+2. Release 1.1 review
+=====================
+
+The memory clock gates of plan section 5.5 change the clocking, so the plan's
+change was reviewed against the requirements, the interface specification and
+the plan alone. The review worked a `TABLE_WRITE` in the last cycle of a
+turnaround, a lookup in the first beat after a long idle, a reset in mid-swath
+and in mid-packet, shift mode and the first capture after it, and a statistics
+read in the turnaround through the change. Those cases work, and its findings
+are listed below with the correction of the top's mutant row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - ER-1
+     - The first draft of plan section 5.5 gave the read data into the top a gain of 87 ps (212 to 299 ps) while every memory clock gets later, which cannot be.
+     - serious
+     - The draft paired figures of different paths. Measured again by path kind from the extracted change (run R12): table read data 466.2 to 437.4 ps, row buffer data 212.0 to 194.7 ps, both later by the gates' delay.
+     - run R12 timing at the memory pins; top `slack` of the change's sign-off
+     - closed
+   * - ER-2
+     - A `TABLE_WRITE` accepted in BUSY writes a table inside the turnaround, against the draft's "no turnaround activity writes a memory".
+     - minor
+     - Section 5.5 names that write as the turnaround's only memory access, covered by the write gate's own row.
+     - extra bench gate check, runs `packets` and `random`
+     - closed
+   * - ER-3
+     - The write gate's edge (3) was not tied to sections 2.1 and 5.2: under 5.2's convention an enable loaded at edge 1 passes edge 2.
+     - minor
+     - Section 5.5 gives the table write register's load edge (2) and the write edge (3) once.
+     - extra bench gate check, run `packets`
+     - closed
+   * - ER-4
+     - The read enable's budget was argued from the top's 600 ps share, but a gate clocked 270 ps before the mean leaves the top 330 ps less the gate's setup.
+     - minor
+     - Section 5.5 states the 330 ps share, the measured enable slack at every gate and the write gates' slack.
+     - run R12 timing at the gates
+     - closed
+   * - ER-5
+     - "1.345 pJ for each edge" read as rising edges gives 21.5 mW for the sixteen table pins, not 43 mW.
+     - minor
+     - Section 5.5 gives 1.345 pJ a transition, 2.69 pJ a cycle.
+     - idle power check of the change
+     - closed
+   * - ER-6
+     - The idle total of standard cells and memories is a different figure from the specification's standard-cell ratio, and the 23 gates are standard cells clocked at every idle edge.
+     - minor
+     - The standard-cell ratio stays the limit and counts the gates. The total is the change's own target, marked as an estimate.
+     - `make check-idle-power` on the change
+     - closed
+   * - ER-7
+     - The memory gates are unspecified from a reset until 16 edges after it, so the first accesses after a reset (a `TABLE_WRITE` written at edge e + 3, a row buffer write at e + 4) are not checked edge by edge.
+     - minor
+     - None in this release. The row buffer and write gates could be specified through reset, since their enables load from the decoder's ungated registers, but the read gates depend on how far a window in a tile's pipeline gets before the reset arrives. The bench's `reset` run checks the data of accesses after each reset.
+     - bench `reset` (data only)
+     - open
+   * - ER-8
+     - Section 5.2 said that every gate is held open in reset and loads its enable with the input register, which the memory gates do not, used other names for the packets than the interface specification, and the probe bound to one gate cell would miss the write gates of another size.
+     - minor
+     - Those sentences of section 5.2 are limited to the 1.0 gates, the specification's packet names are used, and the probe is bound to every gate cell of the kit and counts the gates.
+     - extra bench gate check of the change's sign-off
+     - closed
+   * - MR-1
+     - The top's mutant row read the failed proof of its mutant check as the command's documented outcome for an undecided mutant. The sign-off's report says instead "survivors were not tried for equivalence: yosys exited with -9" (runs R9 and R11): the proof crashes on the full-size top.
+     - minor
+     - The row `txc_top:mutants:control` starts with 'tool:', names the runs, and names `make check-load-enables` as the own check for 90, 105 and 107. Survivors 92, 94, 108 and 97 stay named as the ones that the bar allows for.
+     - `make check-load-enables`; signoff/pending
+     - closed

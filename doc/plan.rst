@@ -220,9 +220,9 @@ balanced to the tiles' registers, not to their clock pins.
 ---------------
 
 Every clock gate is the kit's integrated clock gate behind a wrapper, with its
-test enable on `scan_en`, and every gate enable comes from a register that loads
-from the port valid in the same edge as the input register, so the gate passes
-the very next edge. The top gates the feeder, the result path and the
+test enable on `scan_en`. Every enable of the 1.0 gates below comes from a
+register that loads from the port valid in the same edge as the input register,
+so the gate passes the very next edge. The top gates the feeder, the result path and the
 statistics engine. Only the tap register, the packet decoder, the reset and
 enable registers, each tile's input registers and the output valid bits run
 ungated.
@@ -230,8 +230,8 @@ ungated.
 The table gives the edges that each gate passes in functional mode, counted as
 in section 2.1 from a beat at the tap pins in cycle 0. A gate passes an edge
 when any row of its own calls for it, and blocks every other edge. A tile's
-configuration write is a `CONFIG` packet that is accepted, names the tile in its
-mask and has address bit 7 clear. Edge m is the one that puts the turnaround's
+configuration write is a `CFG_WRITE` packet that is accepted, names the tile in
+its mask and has address bit 7 clear. Edge m is the one that puts the turnaround's
 last statistics word on the result pins, and edge r the one that puts the
 pending status word there.
 
@@ -250,7 +250,7 @@ tile k          segment file access of the statistics       (see below)
 
 The statistics engine's accesses to the segment files fall inside the
 turnaround, whose order is free, so a tile's gate is not specified from the
-`SWATH_END` edge to edge m + 16. In reset every gate is held open, and from the
+`SWATH_END` edge to edge m + 16. In reset every 1.0 gate is held open, and from the
 edge that samples `rst_n` low until 16 edges after the first edge that samples
 it high the gates are not specified either.
 
@@ -284,6 +284,108 @@ chains. Top chain k runs through the top's own share of flops and then tile k's
 four chains, with a lockup latch at each join between clock trees. Shift runs
 at 100 MHz.
 
+5.5 Memory clock gates (release 1.1)
+------------------------------------
+
+Release 1.0 clocks the eight tables at every edge and the seven row buffers at
+every edge that the feeder gate passes. The memories' Liberty
+gives each clock pin 1.345 pJ for each edge whether the memory is accessed or
+not: 1.345 pJ for each rising and each falling edge, 2.69 pJ a cycle. With
+every tap invalid the eight tables' sixteen clock pins therefore take about
+43 mW, ten times the standard cells. Release 1.1 adds one integrated clock gate
+on each memory clock pin, behind the same wrapper and with its test enable on
+`scan_en`. It is made as a change on the routed 1.0 top: rtl/ and the 1.0 flow
+stay as they are, the RTL change is a patch that the build applies to a copy,
+and the 1.0 top is rebuilt as the change's start.
+
+Each gate's enable is the access enable that its memory already has, so each
+gate passes exactly the edges at which its memory is read or written. The table
+gives the 23 gates, with edges counted as in section 5.2 from a beat at the tap
+pins in cycle 0.
+
+=============================== ============ =============================== ==========================================
+Gate                            Clock pin    Enable                          Edges passed
+=============================== ============ =============================== ==========================================
+row buffer b (7)                `clk`        decoder pixel valid register,   2, for a pixel beat accepted in cycle 0
+                                             loaded at edge 1
+table k read (8)                `rclk`       tile k code valid (code         12, for a pixel beat that completes a
+                                             register, edge 11)              window in tile k
+table k write (8)               `wclk`       decoder table write bit k,      3, for a `TABLE_WRITE` packet accepted in
+                                             loaded at edge 2                cycle 0 whose mask names tile k
+=============================== ============ =============================== ==========================================
+
+A `TABLE_WRITE` packet is decoded at edge 1, loads the table write register at
+edge 2 and is written into the table at edge 3. A gate blocks every other edge
+in functional mode. The row buffer gates take the feeder's gated clock as
+input, so they pass only edges that the feeder gate passes too. Unlike the 1.0
+gates, these gates are not held open in reset: their enables are cleared by
+reset, and the memories hold no state that reset defines. They are unspecified
+over the same reset window as the other gates, because a window already in a
+tile's pipeline when the reset arrives may or may not reach the code register.
+The only memory access in a turnaround is a `TABLE_WRITE` accepted in BUSY,
+whose write edge the write gate's own row gives, so the turnaround needs no
+window of its own. In shift mode `scan_en` opens every gate, so each memory
+sees every shift edge with whatever enables the chains hold, as in 1.0, and its
+contents are undefined after a scan test. At the first capture edge after
+shift, a gate passes the edge only if its enable register was loaded with a
+one by the last shift.
+
+The extra bench of section 5.3 checks the memory gates too in release 1.1. Its
+probe is bound to every integrated clock gate cell of the kit, since the write
+gates are of another size, and it counts the gates that it finds against the
+34 of sections 5.2 and 5.5, so that a missing or an added gate fails.
+
+In layout each gate is fed from the input of the memory's own clock buffer
+(section 5.1), not from behind it, so that it adds little to the memory's edge.
+A row buffer's gate and a table's read gate go in ahead of that buffer, which
+still drives the pin. A table's read and write pins share one buffer, so the
+write gate, an ICGx8DC strong enough to keep the pin's edge within the clock
+slew limit, drives `wclk` itself. The write port takes that place because it
+has 71 timed inputs against the read port's 7. The gates' cones are copied from
+the synthesis of the patched RTL, and every 1.0 cell keeps its place.
+
+The timing below is from the routed 1.0 top (run R12, the rebuilt start) and the
+routed change (run R12), at SS for setup and FF for hold, with the extracted
+wires.
+
+=============================== ================================== ==================================
+Item                            1.0                                1.1
+=============================== ================================== ==================================
+enable at the gate              table read 672 to 699 ps, write    setup slack at the gate at least
+                                573 to 675 ps, row buffer 728 to   442 ps (table read), 470 ps (table
+                                866 ps (arrival at the memory pin) write), 448 ps (row buffers)
+row buffer clock at the pin     449 to 497 ps (SS), 255 to 282     466 to 515 ps (SS), 265 to 292 ps
+                                ps (FF)                            (FF), 10 to 21 ps later
+table read clock at the pin     260 to 445 ps (SS), 149 to 256     274 to 474 ps (SS), 157 to 270 ps
+                                ps (FF)                            (FF), 9 to 29 ps later
+table write clock at the pin    259 to 445 ps (SS)                 251 to 450 ps (SS), -8 to +5 ps
+table read data into the top    at least 466.2 ps of setup slack   at least 437.4 ps
+row buffer data into the feeder at least 212.0 ps of setup slack   at least 194.7 ps
+hold at memory inputs (FF)      at least 14.0 ps                   at least 15.0 ps, with 18 delay
+                                                                   cells at inputs that the later
+                                                                   edge left under 15 ps
+=============================== ================================== ==================================
+
+The table read enable is a tile output. The tile keeps 370 ps of its port
+budget (section 4.5), so the enable leaves the tile by 370 ps after the mean
+clock arrival at the tile's registers. The gate's clock arrives up to 270 ps
+before that mean (table 0), so the top's share for the wire to the gate and the
+gate's setup is 1,000 - 30 - 370 - 270 = 330 ps, not the 600 ps of a capture
+at the mean. The measured enable arrivals leave at least 442 ps of setup slack
+at the gates, so the tile uses far less than its 370 ps. The round trip from a
+tile's code register through the table and the nibble select register loses
+the later read edge on the read data, which keeps at least 437.4 ps of setup
+slack, and the row buffers' data into the feeder keeps at least 194.7 ps.
+
+The change adds the 23 gates and a delay cell at each memory input that the
+later edge leaves under the flow's hold margin of 15 ps. From the 1.0 hold
+slack at the memory inputs and the gates' delay of 10 to 30 ps, up to 40 such
+cells are allowed for; run R12 needed 18. The router routes again the 15
+memory clock nets and their feeds, the 23 new clock nets, the enable and test
+enable nets that the gates join, and two nets for each delay cell, so at most
+150 nets are expected to change. The goals of the change's sign-off configuration
+hold the run to these counts.
+
 6. Power
 ========
 
@@ -295,6 +397,12 @@ about 108 mW of macro power. These macro figures are estimates.
 
 The idle limit is met by gating. With every tap invalid, only the ungated
 registers listed in section 5 and the clock tree above the gates are clocked.
+From release 1.1 the memories' clock pins are gated too (section 5.5), so that
+with every tap invalid no memory sees a clock edge, and the idle total of
+standard cells and memories is also held to 15% of the workload's total. The
+specification's limit stays the standard-cell ratio, which now counts the
+memory clock gates too. The total is an estimate, since the memory figures come
+from their typical-only Liberty.
 
 7. Budgets
 ==========

@@ -22,17 +22,18 @@ gds   = "build/top_eco/final/txc_top.gds"
 [frozen]
 start  = "build/top/final/txc_top.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-except = ["*_gate.u_icg"]
-reason = "the 23 memory clock gates of plan section 5.2 are new; every other cell keeps its place"
+except = ["*_gate.u_icg", "memory_hold*"]
+reason = "the 23 memory clock gates of plan section 5.5 and the delay cells at memory inputs are new; every other cell keeps its place"
 
 # ======================================================================
 # Goals of the change
 # ======================================================================
 
-# plan section 5.2: seven row buffer gates and two gates a table
+# plan section 5.5: seven row buffer gates, two gates a table and up to
+# 40 delay cells at memory inputs
 [[goal]]
 figure = "cells_added"
-max    = 23
+max    = 63
 
 [[goal]]
 figure = "cells_moved"
@@ -42,16 +43,17 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# plan section 5.2: clock, enable and test enable nets of the gates
+# plan section 5.5: clock, enable and test enable nets of the gates and
+# two nets for each delay cell
 [[goal]]
 figure = "nets_rerouted"
-max    = 80
+max    = 150
 
 # ======================================================================
 # Benches
 # ======================================================================
 
-# Clock gate edges of plan section 5.2, the memory gates among them, read
+# Clock gate edges of plan sections 5.2 and 5.5, read
 # by probes bound to every clock gate cell of the kit.
 [[extra_bench]]
 top      = "txc_tb"
