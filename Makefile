@@ -675,6 +675,12 @@ check-idle-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.vcd
 	  --workload $< $(ACTIVITY)/workload.log --idle $(ACTIVITY)/idle.vcd $(ACTIVITY)/idle.log \
 	  $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
 
+# no memory clock edge in the idle run's 10,000-cycle window (plan
+# section 5.5); the 1.0 top fails it, since its tables are clocked
+check-macro-clocks: $(ACTIVITY)/idle.vcd
+	scripts/check_macro_clocks.sh --design txc_top --scope txc_tb/dut --idle $(ACTIVITY)/idle.vcd $(ACTIVITY)/idle.log \
+	  $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
+
 # ======================================================================
 # Sign-off
 # ======================================================================
@@ -742,13 +748,14 @@ FORCE:
 # ======================================================================
 
 # The bench runs before the flow, so a functional fault stops the run
-# early. Mutants run on the tile in CI: at the top the sign-off's proof
+# early, on the 1.0 sources and on the 1.1 copies that eco/ patches. The
+# extra bench of the gate check runs under the coverage check. Mutants run on the tile in CI: at the top the sign-off's proof
 # that sets aside power-only mutants needs more memory than the machine
 # has (runs/r4_mutants.rst), and make signoff runs that check there.
 test:
 	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test_txc_tile
 	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff_test_txc_top
 	$(MAKE) eco-sources
-	signoff run signoff/txc_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top_eco
+	signoff run signoff/txc_top_eco.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff_test_txc_top_eco
 	$(MAKE) check-load-enables
 	$(MAKE) ci

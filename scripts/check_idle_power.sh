@@ -17,16 +17,18 @@ scope=""
 sdc=""
 spefs=()
 netlists=()
+total_limit_percent=""
 while (( $# )); do
   case $1 in
-    --design)   design=$2; shift 2 ;;
-    --scope)    scope=$2; shift 2 ;;
-    --sdc)      sdc=$2; shift 2 ;;
-    --spef)     spefs+=("$2"); shift 2 ;;
-    --workload) workload_activity=$2; workload_log=$3; shift 3 ;;
-    --idle)     idle_activity=$2; idle_log=$3; shift 3 ;;
-    -*)         echo "check_idle_power: unknown option $1" >&2; exit 2 ;;
-    *)          netlists+=("$1"); shift ;;
+    --design)      design=$2; shift 2 ;;
+    --scope)       scope=$2; shift 2 ;;
+    --sdc)         sdc=$2; shift 2 ;;
+    --spef)        spefs+=("$2"); shift 2 ;;
+    --workload)    workload_activity=$2; workload_log=$3; shift 3 ;;
+    --idle)        idle_activity=$2; idle_log=$3; shift 3 ;;
+    --total-limit) total_limit_percent=$2; shift 2 ;;
+    -*)            echo "check_idle_power: unknown option $1" >&2; exit 2 ;;
+    *)             netlists+=("$1"); shift ;;
   esac
 done
 
@@ -36,9 +38,11 @@ fail() {
 }
 
 [[ -n $design && -n $scope && -n $sdc ]] \
-  || fail "usage: check_idle_power.sh --design NAME --scope PATH --sdc FILE [--spef [PATH=]FILE ...] --workload VCD|SAIF LOG --idle VCD LOG NETLIST ..."
+  || fail "usage: check_idle_power.sh --design NAME --scope PATH --sdc FILE [--spef [PATH=]FILE ...] --workload VCD|SAIF LOG --idle VCD LOG [--total-limit PERCENT] NETLIST ..."
 (( ${#netlists[@]} )) || fail "no netlist"
 [[ -n ${workload_activity:-} && -n ${idle_activity:-} ]] || fail "--workload and --idle are needed"
+[[ -z $total_limit_percent || $total_limit_percent =~ ^[0-9]+(\.[0-9]+)?$ ]] \
+  || fail "--total-limit takes a percentage, not $total_limit_percent"
 for spef in "${spefs[@]}"; do
   [[ -s ${spef#*=} ]] || fail "missing ${spef#*=}"
 done
@@ -196,6 +200,7 @@ done
 
 # POWER standard S total T macro M macros N annotated A unannotated U
 declare -A standard
+declare -A whole
 for run in workload idle; do
   line=$(grep -E '^POWER ' "$build/$run.log" || true)
   read -r _ _ power _ total _ macro _ macros _ annotated _ unannotated <<< "$line"
@@ -207,12 +212,14 @@ for run in workload idle; do
     fail "$run activity reaches $annotated pins and misses $unannotated under $scope"
   fi
   standard[$run]=$power
+  whole[$run]=$total
   awk -v run="$run" -v power="$power" -v total="$total" -v macro="$macro" -v macros="$macros" \
       -v annotated="$annotated" -v unannotated="$unannotated" \
     'BEGIN { printf "check_idle_power: %-8s standard cells %9.4f mW, total %9.4f mW, %d macros %9.4f mW, %d pins annotated, %d not\n",
              run, power * 1e3, total * 1e3, macros, macro * 1e3, annotated, unannotated }'
 done
 
+status=0
 awk -v idle="${standard[idle]}" -v workload="${standard[workload]}" -v limit="$limit_percent" '
   BEGIN {
     if (!(workload > 0) || idle < 0) {
@@ -223,4 +230,29 @@ awk -v idle="${standard[idle]}" -v workload="${standard[workload]}" -v limit="$l
     verdict = ratio <= limit ? "PASS" : "FAIL"
     printf "check_idle_power: idle %.2f%% of workload (limit %d%%) %s\n", ratio, limit, verdict
     exit verdict != "PASS"
-  }'
+  }' || status=$?
+
+# ======================================================================
+# Idle total
+# ======================================================================
+
+# Standard cells and macros together, where the macros' share rests on
+# their typical-only Liberty power.
+if [[ -n $total_limit_percent ]]; then
+  for run in workload idle; do
+    [[ ${whole[$run]} =~ ^[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?$ ]] || fail "unparsed $run total ${whole[$run]}"
+  done
+  awk -v idle="${whole[idle]}" -v workload="${whole[workload]}" -v limit="$total_limit_percent" '
+    BEGIN {
+      if (!(workload > 0) || !(idle >= 0)) {
+        printf "check_idle_power: workload total %s W and idle total %s W cannot be compared\n", workload, idle
+        exit 1
+      }
+      ratio = 100 * idle / workload
+      verdict = ratio <= limit ? "PASS" : "FAIL"
+      printf "check_idle_power: idle total %.2f%% of workload total (limit %g%%) %s, estimate: the macro figures come from their typical-only Liberty\n",
+             ratio, limit, verdict
+      exit verdict != "PASS"
+    }' || status=1
+fi
+exit $status

@@ -18,12 +18,11 @@ gds   = "build/top_eco/final/txc_top.gds"
 
 # Release 1.1 is a functional change on the routed top of release 1.0.
 # Every 1.0 cell stays where it is, and only fill gives way to the new
-# gates.
+# gates and delay cells, so nothing is excepted.
 [frozen]
 start  = "build/top/final/txc_top.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-except = ["*_gate.u_icg", "memory_hold*"]
-reason = "the 23 memory clock gates of plan section 5.5 and the delay cells at memory inputs are new; every other cell keeps its place"
+reason = "the memory clock gates of plan section 5.5 and the delay cells at memory inputs are added beside the 1.0 cells, which keep their places"
 
 # ======================================================================
 # Goals of the change
