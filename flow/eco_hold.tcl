@@ -89,7 +89,7 @@ for {set round 0} {1} {incr round} {
     lassign [centre [$iterm getBBox]] pin_x pin_y
     set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin_name] \
                 -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-                -buffer_name memory_hold -net_name memory_hold_net]
+                -buffer_name hold_memory -net_name hold_memory_net]
     set cell [$block findInst [get_full_name $cell]]
     $cell setPlacementStatus PLACED
     dict set delay_cells $pin_name $cell
