@@ -13,15 +13,21 @@ Jambiya-TXC texture classifier: integration
 and fifteen memories inside. `make handoff RUN=NAME` collects what the chip
 needs in one folder, checks that the views agree with each other on every pin
 and that the pins sit on their specified edges, and writes a manifest with the
-size and checksum of every file and the commit and run it came from. The
-figures in this document come from run R10 of the run table, `make signoff`
-and `make handoff RUN=R10` from a clean clone of commit caa08f0. Run R11
-repeated both from a clean clone of commit 5ee2a3c on another machine and
-gave the same figures.
+size and checksum of every file and the commit and run it came from. This
+document describes release 1.1, which adds a clock gate on every memory clock
+pin to the routed top of release 1.0. Its figures come from run R13 of the run
+table, `make signoff` and `make handoff RUN=R13` from a clean clone of the
+release commit, unless another run is named.
 
 The top is not signed off. Its sign-off is SIGNOFF OPEN on one item, the
-control draw of the mutant check (13 of 20 caught, 14 needed), and every
-other check of both levels passes. The tile is signed off.
+control draw of the mutant check (13 of 20 caught, 14 needed), a 'tool:' row
+because the command's proof crashes for memory on this top. Every other check
+of both levels passes. The tile is signed off.
+
+Release 1.1 changes nothing at the block's pins, in its outline, grid or
+scan chains. The chip sees lower power, and the memories inside see their
+clock 10 to 29 ps later at SS than in release 1.0 (plan section 5.5), which
+the block's own timing and its views include.
 
 The hand-off folder contains the files below.
 
@@ -81,16 +87,17 @@ grid along their length.
 There is one clock, `clk`, at 1.0 GHz in the functional mode and 100 MHz in
 the shift mode. The block's registers see the clock later than the pin by
 the latencies below, the mean over the registers that the sign-off's port
-budgets count from. The top's own registers are built level with the tiles'
-registers, so the flat analysis of both levels and the top's own analysis
-count from nearly the same arrival.
+budgets count from (run R13; release 1.0 gave 439, 321 and 253 ps). The
+top's own registers are built level with the tiles' registers, so the flat
+analysis of both levels and the top's own analysis count from nearly the
+same arrival.
 
 =============== ===============
 Corner          Mean latency
 =============== ===============
-SS              439 ps
-TT              321 ps
-FF              253 ps
+SS              441 ps
+TT              322 ps
+FF              254 ps
 =============== ===============
 
 The chip's tree should deliver `clk` so that the block's registers and the
@@ -115,7 +122,7 @@ cycles with the clock running. Beats on the tap port are ignored while
 
 Scan is full, with eight chains. Chain k runs from `scan_in[k]` through the
 top's own share of flops and a lockup latch into tile k's four chains, and
-leaves at `scan_out[k]`. The chains of run R10 are shown below. An inverting
+leaves at `scan_out[k]`. The chains of run R13 are shown below. An inverting
 chain returns the complement of what was shifted in, since the kit's scan
 flop has only an inverted output.
 
@@ -128,26 +135,29 @@ Chains          Length          Polarity
 =============== =============== ===============
 
 The clock gates take `scan_en` as their test enable, so every register
-is clocked in the shift mode.
+is clocked in the shift mode. The memory clock gates of release 1.1 open
+with it too, so the memories see every shift edge and their contents are
+undefined after a scan test.
 
 5. Power
 ========
 
-The power figures of run R10 are given below, at the typical corner. Every
-memory's figure is its Liberty figure, and the static drop adds the
-specification's estimates of 4 mW for each 256x64 memory and 2 mW for each
-64x64 memory. Both are estimates.
+The power figures of run R13 are given below, at the typical corner, with
+release 1.0's (run R10) beside them. Every memory's figure is its Liberty
+figure, and the static drop adds the specification's estimates of 4 mW for
+each 256x64 memory and 2 mW for each 64x64 memory. Both are estimates.
 
-=================================== ===================================
-Figure                              Value
-=================================== ===================================
-workload, block with tiles          159.4 mW
-workload, standard cells            56.95 mW
-idle, standard cells                4.18 mW (7.34% of the workload's)
-idle, memories                      44.97 mW, the segment tables clocked
-static drop, top and tile           0.92% and 0.23% of the supply
-static drop, top from 50 um bumps   2.00% (VDD), a probe with assumed bumps
-=================================== ===================================
+=================================== =================== ===================
+Figure                              1.1 (R13)           1.0 (R10)
+=================================== =================== ===================
+workload, block with tiles          122.3 mW            159.4 mW
+workload, standard cells            56.80 mW            56.95 mW
+workload, memories                  21.11 mW            58.01 mW
+idle, standard cells                3.98 mW (7.00%)     4.18 mW (7.34%)
+idle, memories                      1.93 mW             44.97 mW
+idle total against workload total   7.58%               42.76%
+static drop, top and tile           0.52% and 0.23%     0.92% and 0.23%
+=================================== =================== ===================
 
 The standard-cell power splits between the levels as below. The hand-off's
 power reports give each tile copy apart.
@@ -155,8 +165,8 @@ power reports give each tile copy apart.
 =================== =============== =============== ===============
 Run                 Eight tiles     Top's own cells Memories (est.)
 =================== =============== =============== ===============
-workload            51.20 mW        5.75 mW         58.01 mW
-idle                2.63 mW         1.56 mW         44.97 mW
+workload            51.20 mW        5.60 mW         21.11 mW
+idle                2.63 mW         1.35 mW         1.93 mW
 =================== =============== =============== ===============
 
 The specification's static drop limit of 3% a rail is shared as 1.0% in the
@@ -166,9 +176,10 @@ over the memories, and drops to the tiles' M6 pins and the memories' supply
 pins. The block's supply pins are its M9 straps. The sign-off's drop figures
 take every M9 strap at the supply along its whole length. Fed instead
 at points 50 um apart for each net on the straps (`make probe-bumps`, 32
-points for VDD and 28 for VSS), the layout of R10 and R11 dropped 1.997% on
+points for VDD and 28 for VSS), the 1.0 layout of R10 and R11 dropped 1.997% on
 VDD, its whole 2.0% share, and 1.79% on VSS, both at the table memories
-(probe of run R11). A chip grid that feeds the straps less densely must
+(probe of run R11). The probe was not run on the 1.1 layout, whose drop over
+the straps is lower. A chip grid that feeds the straps less densely must
 allow for more.
 
 6. Open items
@@ -177,10 +188,13 @@ allow for more.
 The block's open items are listed below.
 
 - The top's mutant check catches 13 of 20 mutants of its control draw, one
-  short of the bar, so the top is not signed off. The three that the
-  project's own RTL check catches and the sign-off's flattened simulation
-  cannot see only reload window registers between windows, and four need
+  short of the bar, so the top is not signed off. The command's proof that
+  would judge the survivors crashes for memory on this top ('tool:' row,
+  runs R9, R11 and R12). The three survivors that the project's own RTL
+  check catches only reload window registers between windows, and four need
   longer runs or shorter resets than the bench has (runs/r9_closure.rst).
+- The memory clock gates are not checked edge by edge in the 16 edges after
+  a reset (review finding ER-7).
 - The drop from the chip's bumps depends on the chip's bump map, which the
   specification does not give.
 - Power figures leave out glitch power and rest on the memories' Liberty

@@ -12,7 +12,7 @@ Run table
 Every run that decided something has a record beside this table. Slack is at
 SS, 0.63 V, 100 C in the functional mode with 5% OCV and 30 ps setup
 uncertainty, hold at FF with 8 ps. Overflow and DRC are blank where the run
-did not reach global or detailed routing. Slack and area of R7 to R12 are the
+did not reach global or detailed routing. Slack and area of R7 to R13 are the
 top's; the tile's are those of R5, which R7, R10 and R11 repeated. The runs are
 listed below.
 
@@ -31,4 +31,5 @@ R9    txc_top    sign-off        +75.1      0          +10.2      0          0  
 R10   both       release         +75.1      0          +10.2      0          0       2,245.0      r10_release.rst
 R11   both       release repeat  +75.1      0          +10.2      0          0       2,245.0      r11_repeat.rst
 R12   txc_top    1.1 change      +75.1      0          +7.5       0          0       2,255.8      r12_eco.rst
+R13   both       release 1.1     +75.1      0          +7.5       0          0       2,255.8      r13_release.rst
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================

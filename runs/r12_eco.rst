@@ -70,23 +70,23 @@ The table compares the rebuilt 1.0 top with the changed top. Timing is from
 the flow's final reports with extracted wires, power from the idle check at
 TT, and the memory clock edges from `make check-macro-clocks`.
 
-=================================== ===================== =====================
-Figure                              1.0 (rebuilt)         1.1 (R12)
-=================================== ===================== =====================
-setup at SS, functional             +60.4 ps              +62.6 ps
-hold at FF, functional              +8.0 ps               +7.8 ps
-clock pin slew at TT, worst         46.7 ps               43.9 ps
-sign-off setup and hold             +75.1 ps, +10.2 ps    +75.1 ps, +7.5 ps
-memory clock pins with idle edges   16 of 23 (10,001 each) 0 of 23
-workload, standard cells            56.95 mW              56.80 mW
-workload, memories                  58.01 mW              21.11 mW
-workload, total (sign-off)          159.4 mW              122.3 mW
-idle, standard cells                4.18 mW (7.34%)       3.98 mW (7.00%)
-idle, memories                      44.97 mW              1.93 mW
-idle total against workload total   42.76%                7.58% (estimate)
-static drop, VDD                    0.92%                 0.52%
-top cells (routed, no fill or tap)  16,470                16,511
-=================================== ===================== =====================
+=================================== ======================= =======================
+Figure                              1.0 (rebuilt)           1.1 (R12)
+=================================== ======================= =======================
+setup at SS, functional             +60.4 ps                +62.6 ps
+hold at FF, functional              +8.0 ps                 +7.8 ps
+clock pin slew at TT, worst         46.7 ps                 43.9 ps
+sign-off setup and hold             +75.1 ps, +10.2 ps      +75.1 ps, +7.5 ps
+memory clock pins with idle edges   16 of 23, 10,001 each   0 of 23
+workload, standard cells            56.95 mW                56.80 mW
+workload, memories                  58.01 mW                21.11 mW
+workload, total (sign-off)          159.4 mW                122.3 mW
+idle, standard cells                4.18 mW (7.34%)         3.98 mW (7.00%)
+idle, memories                      44.97 mW                1.93 mW
+idle total against workload total   42.76%                  7.58% (estimate)
+static drop, VDD                    0.92%                   0.52%
+top cells (routed, no fill or tap)  16,470                  16,511
+=================================== ======================= =======================
 
 The 1.0 column's power comes from the idle check on the 1.0 top's activity,
 its sign-off figures from R10 and R11. The memories' figures come from

@@ -35,3 +35,21 @@ txc_top,setup_slack_ns,0.075066
 txc_top,synth_cells,8490
 txc_top,timed_endpoints,11392
 txc_top,wire_length_um,361995
+txc_top-eco,bench_cycles,13614
+txc_top-eco,bench_idle_end_ns,13710.5
+txc_top-eco,bench_idle_start_ns,3710.5
+txc_top-eco,bench_latency_cycles,17
+txc_top-eco,bench_pixels_per_cycle,8
+txc_top-eco,bench_turnaround_cycles,1366
+txc_top-eco,cell_area_um2,2255.79
+txc_top-eco,core_area_um2,78550
+txc_top-eco,die_area_um2,79840.1
+txc_top-eco,excepted_endpoints,0
+txc_top-eco,exceptions,2
+txc_top-eco,hold_slack_ns,0.00751
+txc_top-eco,period_ns,1
+txc_top-eco,power_mw,122.337
+txc_top-eco,setup_slack_ns,0.075065
+txc_top-eco,synth_cells,8500
+txc_top-eco,timed_endpoints,11438
+txc_top-eco,wire_length_um,362305
