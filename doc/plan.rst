@@ -288,11 +288,10 @@ at 100 MHz.
 ------------------------------------
 
 Release 1.0 clocks the eight tables at every edge and the seven row buffers at
-every edge that the feeder gate passes. The memories' Liberty
-gives each clock pin 1.345 pJ for each edge whether the memory is accessed or
-not: 1.345 pJ for each rising and each falling edge, 2.69 pJ a cycle. With
-every tap invalid the eight tables' sixteen clock pins therefore take about
-43 mW, ten times the standard cells. Release 1.1 adds one integrated clock gate
+every edge that the feeder gate passes. The memories' Liberty gives each clock
+pin 1.345 pJ for each rising and each falling edge, 2.69 pJ a cycle, whether
+the memory is accessed or not. With every tap invalid the eight tables'
+sixteen clock pins therefore take about 43 mW, ten times the standard cells. Release 1.1 adds one integrated clock gate
 on each memory clock pin, behind the same wrapper and with its test enable on
 `scan_en`. It is made as a change on the routed 1.0 top: rtl/ and the 1.0 flow
 stay as they are, the RTL change is a patch that the build applies to a copy,
@@ -372,10 +371,12 @@ clock arrival at the tile's registers. The gate's clock arrives up to 270 ps
 before that mean (table 0), so the top's share for the wire to the gate and the
 gate's setup is 1,000 - 30 - 370 - 270 = 330 ps, not the 600 ps of a capture
 at the mean. The measured enable arrivals leave at least 442 ps of setup slack
-at the gates, so the tile uses far less than its 370 ps. The round trip from a
+at the gates, well inside both shares. The round trip from a
 tile's code register through the table and the nibble select register loses
 the later read edge on the read data, which keeps at least 437.4 ps of setup
 slack, and the row buffers' data into the feeder keeps at least 194.7 ps.
+Shift mode times the same paths at 100 MHz and the same hold edges, and the
+change's sign-off gives +7.5 ps of hold at FF in both modes (run R13).
 
 The change adds the 23 gates and a delay cell at each memory input that the
 later edge leaves under the flow's hold margin of 15 ps. From the 1.0 hold
