@@ -396,10 +396,12 @@ CHECK_BUILD     := $(BUILD)/checks/$(notdir $(CHECK_TOP))
 ifeq ($(notdir $(CHECK_TOP)),top_eco)
 CHECK_SOURCES     := $(BUILD)/eco
 CHECK_SOURCE_DEPS := $(BUILD)/eco/patched
+CHECK_CONFIG      := signoff/txc_top_eco.toml
 IDLE_TOTAL_LIMIT  := 15
 else
 CHECK_SOURCES     := .
 CHECK_SOURCE_DEPS :=
+CHECK_CONFIG      := signoff/txc_top.toml
 IDLE_TOTAL_LIMIT  :=
 endif
 
@@ -722,9 +724,9 @@ signoff-1.0:
 # be under build/signoff, as `make signoff` leaves it.
 PROBE := $(BUILD)/probe
 
-probe-bumps: $(TOP_FINAL)/txc_top.def
+probe-bumps: $(CHECK_TOP_FINAL)/txc_top.def
 	mkdir -p $(PROBE)
-	python3 scripts/bump_probe.py $< signoff/txc_top.toml $(PROBE)/txc_top_bumps.toml
+	python3 scripts/bump_probe.py $< $(CHECK_CONFIG) $(PROBE)/txc_top_bumps.toml
 	signoff run -j $(THREADS) $(PROBE)/txc_top_bumps.toml --only power,ir --out $(PROBE)/out
 
 # ======================================================================

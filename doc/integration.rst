@@ -157,6 +157,7 @@ idle, standard cells                3.98 mW (7.00%)     4.18 mW (7.34%)
 idle, memories                      1.93 mW             44.97 mW
 idle total against workload total   7.58%               42.76%
 static drop, top and tile           0.52% and 0.23%     0.92% and 0.23%
+static drop, top from 50 um bumps   1.15% (VDD)         2.00% (VDD, R11)
 =================================== =================== ===================
 
 The standard-cell power splits between the levels as below. The hand-off's
@@ -178,9 +179,9 @@ take every M9 strap at the supply along its whole length. Fed instead
 at points 50 um apart for each net on the straps (`make probe-bumps`, 32
 points for VDD and 28 for VSS), the 1.0 layout of R10 and R11 dropped 1.997% on
 VDD, its whole 2.0% share, and 1.79% on VSS, both at the table memories
-(probe of run R11). The probe was not run on the 1.1 layout, whose drop over
-the straps is lower. A chip grid that feeds the straps less densely must
-allow for more.
+(probe of run R11). The 1.1 layout dropped 1.15% on VDD and 1.07% on VSS
+from the same points (probe of run R13). A chip grid that feeds the straps
+less densely must allow for more.
 
 6. Open items
 =============

@@ -17,6 +17,8 @@ that started empty:
   to the 1.0 top, signed off the tile and the 1.1 top with `--record`, and
   ran every own check on the 1.1 top.
 - `make handoff RUN=R13` in the same clone (15 minutes).
+- The bump probe on the 1.1 top in the same clone, as `make probe-bumps`
+  runs it once it reads the 1.1 top (9 minutes).
 
 The clone stood beside no copy of the specification's lock folder, so the
 sign-off reported its lock check as not applicable there; `signoff lock`,
@@ -104,3 +106,16 @@ figures marked as estimates. The view check and the manifest read::
 
 The one path that differs is runs/signoff.csv, which `--record` had
 rewritten in the clone with the new rows of `txc_top-eco`.
+
+5. Bump probe
+=============
+
+Fed at the 32 VDD and 28 VSS points of the assumed 50 um bump grid, the
+1.1 top dropped::
+
+  drop/VDD   1.1501 % (at most 2), 8.05 mV at gen_table_port[2].u_table_port.u_table.u_ram
+  drop/VSS   1.0707 % (at most 2), 7.5 mV at gen_row_buffer[4].u_row_buffer.u_ram
+
+The 1.0 top dropped 1.997% and 1.79% from the same points (R11). The memory
+clock gates take most of the table memories' power away, which was where the
+1.0 top's worst drop lay.
