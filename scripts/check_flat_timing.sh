@@ -10,7 +10,8 @@
 #
 # Usage: check_flat_timing.sh TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF
 # Environment: BUILD (report folder), PLATFORM_DIR, FLAT_MODES (default
-# "func shift"), FLAT_SDC_DIR (default constraints).
+# "func shift"), FLAT_SDC_DIR (default constraints), FLAT_FUNC_SDC (the
+# functional mode's constraints, default FLAT_SDC_DIR/txc_top_func.sdc).
 
 set -euo pipefail
 
@@ -22,6 +23,7 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 lib_dir=$platform/lib/NLDM
 modes=${FLAT_MODES:-func shift}
 sdc_dir=${FLAT_SDC_DIR:-$root/constraints}
+func_sdc=${FLAT_FUNC_SDC:-$sdc_dir/txc_top_func.sdc}
 build=${BUILD:-$root/build/checks}/flat_timing
 mkdir -p "$build"
 
@@ -56,9 +58,12 @@ done
 # ======================================================================
 
 tiles="u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7"
+mode_sdc() {
+  if [[ $1 == func ]]; then echo "$func_sdc"; else echo "$sdc_dir/txc_top_$1.sdc"; fi
+}
 runs=()
 for mode in $modes; do
-  [[ -s $sdc_dir/txc_top_$mode.sdc ]] || fail "missing $sdc_dir/txc_top_$mode.sdc"
+  [[ -s $(mode_sdc $mode) ]] || fail "missing $(mode_sdc $mode)"
   runs+=("$mode setup SS" "$mode hold FF")
 done
 
@@ -67,7 +72,7 @@ run_one() {
   local prefix=$build/${mode}_${check}_$corner
   LIB_FILES="$(corner_libs "$corner" | tr '\n' ' ')" \
   TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef TILE_NETLIST=$tile_netlist TILE_SPEF=$tile_spef \
-  TILE_INSTANCES="$tiles" SDC=$sdc_dir/txc_top_$mode.sdc CHECK=$check REPORT=$prefix \
+  TILE_INSTANCES="$tiles" SDC=$(mode_sdc $mode) CHECK=$check REPORT=$prefix \
   SCAN_CASE_ON_FLOPS=$([[ $mode == shift ]] && echo 1 || echo 0) \
   timeout 3600 sta -no_init -no_splash -exit "$root/scripts/flat_timing.tcl" > "$prefix.log" 2>&1
 }

@@ -2,11 +2,16 @@
 # check_handoff.tcl: pins agree across the hand-off views
 # ----------------------------------------------------------------------
 
-if {$argc != 1} {
-  puts stderr "usage: tclsh check_handoff.tcl HANDOFF_FOLDER"
+# With REFERENCE, each level's abstract must also match the abstract of
+# the same level in that folder (REFERENCE/LEVEL.lef) in its size, its
+# signal pins, their directions and shapes, and its supply pins: a
+# drop-in for the release that the reference holds.
+if {$argc < 1 || $argc > 2} {
+  puts stderr "usage: tclsh check_handoff.tcl HANDOFF_FOLDER ?REFERENCE_FOLDER?"
   exit 2
 }
 set bundle [lindex $argv 0]
+set reference [lindex $argv 1]
 
 # ======================================================================
 # Targets
@@ -669,6 +674,55 @@ proc check_level {bundle level} {
 foreach level $levels {
   if {[catch {check_level $bundle $level} message]} {
     fault "$level: $message"
+  }
+}
+
+# against the reference release's abstracts
+proc compare_lef {bundle reference level} {
+  set ours   [read_lef $bundle/$level/$level.lef $level]
+  set theirs [read_lef $reference/$level.lef $level]
+  set before $::faults
+  if {[dict get $ours size] ne [dict get $theirs size]} {
+    fault "$level.lef: size [dict get $ours size], reference [dict get $theirs size]"
+  }
+  foreach key {pins supplies} {
+    set names [lsort -unique [concat [dict keys [dict get $ours $key]] [dict keys [dict get $theirs $key]]]]
+    set differ {}
+    foreach name $names {
+      if {![dict exists $ours $key $name] || ![dict exists $theirs $key $name] ||
+          [dict get $ours $key $name] ne [dict get $theirs $key $name]} {
+        lappend differ $name
+      }
+    }
+    if {[llength $differ]} {
+      fault "$level.lef: [llength $differ] $key differ from the reference in name or kind: [lrange $differ 0 7]"
+    }
+  }
+  set moved {}
+  dict for {pin rects} [dict get $theirs shapes] {
+    if {![dict exists $ours shapes $pin]} continue
+    set a [lsort [lmap rect [dict get $ours shapes $pin] {lmap v $rect {format %.4f $v}}]]
+    set b [lsort [lmap rect $rects {lmap v $rect {format %.4f $v}}]]
+    if {$a ne $b} {
+      lappend moved $pin
+    }
+  }
+  if {[llength $moved]} {
+    fault "$level.lef: [llength $moved] pins differ from the reference in shape or place: [lrange $moved 0 7]"
+  }
+  if {$::faults == $before} {
+    note "$level.lef: size, [dict size [dict get $theirs pins]] signal pins with their shapes and\
+          [dict size [dict get $theirs supplies]] supply pins as in $reference/$level.lef"
+  }
+}
+
+if {$reference ne ""} {
+  foreach level $levels {
+    if {![file isfile $reference/$level.lef]} {
+      fault "reference $reference/$level.lef is missing"
+    } elseif {[catch {compare_lef $bundle $reference $level} message]} {
+      fault "$level: $message"
+    }
   }
 }
 
