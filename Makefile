@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci probe-bumps tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
+.PHONY: FORCE ci probe-bumps grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
@@ -76,7 +76,10 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; 
 
 TILE_RTL := rtl/txc_pkg.sv rtl/txc_clock_gate.sv $(sort $(wildcard rtl/txc_tile_*.sv)) rtl/txc_tile.sv
 TILE_SDC := constraints/txc_tile_func.sdc
+TILE_SHIFT_SDC := constraints/txc_tile_shift.sdc
 TILE_SETTINGS := flow/txc_tile_settings.tcl
+TILE_LIMITS := signoff/txc_tile.limits.toml
+tile_mode_sdc = $(if $(filter func,$(1)),$(TILE_SDC),$(TILE_SHIFT_SDC))
 
 tile-synth: $(TILE)/synth/txc_tile.v
 
@@ -203,7 +206,7 @@ $(TILE)/report/final/summary_%.txt: $(TILE_FINAL)/txc_tile.spef flow/final_repor
 	mkdir -p $(@D)
 	$(tile_base) LOG_DIR=$(@D) STAGE=report_$* CLOCK_TREE_BUILT=1 IN_DB=$(TILE_ROUTE)/fill.odb SPEF=$< \
 	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call corner_libs,$(call corner_of,$*))" \
-	SDC=constraints/txc_tile_$(call mode_of,$*).sdc REPORT_DIR=$(@D) \
+	SDC=$(call tile_mode_sdc,$(call mode_of,$*)) REPORT_DIR=$(@D) \
 	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
 
 # The kit's layer map and layouts; the memories have none and stay black
@@ -265,13 +268,18 @@ $(TILE_VIEWS)/txc_tile.lef: $(TILE_VIEWS)/inputs.sha $(TILE_VIEW_SDC)
 TOP_RTL      := rtl/txc_pkg.sv rtl/txc_clock_gate.sv rtl/txc_row_buffer.sv rtl/txc_segment_table.sv \
                 $(sort $(wildcard rtl/txc_top_*.sv)) rtl/txc_top.sv
 TOP_SDC      := constraints/txc_top_func.sdc
+TOP_SHIFT_SDC := constraints/txc_top_shift.sdc
 TOP_SETTINGS := flow/txc_top_settings.tcl
+TOP_LIMITS   := signoff/txc_top.limits.toml
+top_mode_sdc  = $(if $(filter func,$(1)),$(TOP_SDC),$(TOP_SHIFT_SDC))
+# patched sources that a top's RTL list names, made before its synthesis
+TOP_SOURCE_DEPS :=
 TOP_LIBS     := $(SS_LIBS) $(MACRO_LIBS) $(TILE_VIEWS)/txc_tile_SS.lib
 TOP_LEFS     := $(KIT_LEFS) $(MACRO_LEFS) $(TILE_VIEWS)/txc_tile.lef
 
 top-synth: $(TOP)/synth/txc_top.v
 
-$(TOP)/synth/inputs.sha: $(TILE_VIEWS)/txc_tile_SS.lib FORCE
+$(TOP)/synth/inputs.sha: $(TILE_VIEWS)/txc_tile_SS.lib $(TOP_SOURCE_DEPS) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE))
 
 $(TOP)/synth/txc_top.v: $(TOP)/synth/inputs.sha
@@ -370,7 +378,7 @@ $(TOP)/report/final/summary_%.txt: $(TOP_FINAL)/txc_top.spef flow/final_report.t
 	mkdir -p $(@D)
 	$(top_base) LOG_DIR=$(@D) STAGE=report_$* CLOCK_TREE_BUILT=1 IN_DB=$(TOP_ROUTE)/fill.odb SPEF=$< \
 	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call top_corner_libs,$(call corner_of,$*))" \
-	SDC=constraints/txc_top_$(call mode_of,$*).sdc REPORT_DIR=$(@D) \
+	SDC=$(call top_mode_sdc,$(call mode_of,$*)) REPORT_DIR=$(@D) \
 	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
 
 # The tiles' layout comes from the routed tile's GDS.
@@ -397,6 +405,11 @@ ifeq ($(notdir $(CHECK_TOP)),top_eco)
 CHECK_SOURCES     := $(BUILD)/eco
 CHECK_SOURCE_DEPS := $(BUILD)/eco/patched
 CHECK_CONFIG      := signoff/txc_top_eco.toml
+IDLE_TOTAL_LIMIT  := 15
+else ifeq ($(notdir $(CHECK_TOP)),top_1100)
+CHECK_SOURCES     := $(BUILD)/eco
+CHECK_SOURCE_DEPS := $(BUILD)/eco/patched
+CHECK_CONFIG      := signoff/txc_top_1100.toml
 IDLE_TOTAL_LIMIT  := 15
 else
 CHECK_SOURCES     := .
@@ -440,6 +453,8 @@ $(TOP_VIEWS)/txc_top.lef: $(TOP_VIEWS)/inputs.sha $(TOP_VIEW_SDC)
 # one set of extraction rules, which the sign-off reads at SS, TT and FF,
 # so each level has one SPEF.
 HANDOFF := $(BUILD)/handoff
+# abstracts of another release that this one must match, pin for pin
+HANDOFF_REFERENCE :=
 
 # The idle check's power reports go with them, whole and by level. Their
 # macro lines are the memories' typical-only Liberty figures, which are
@@ -461,12 +476,17 @@ handoff: $(CHECK_TOP_FINAL)/txc_top.gds top-views check-idle-power
 	echo "Macro power in these reports, whole and by level, rests on the memories' typical-only Liberty views: an estimate." \
 	  > $(HANDOFF)/power/ESTIMATES.txt
 	cp $(CHECK_TOP_FINAL)/txc_top.gds $(CHECK_TOP_FINAL)/txc_top.v $(CHECK_TOP_FINAL)/txc_top.spef $(TOP_VIEW_FILES) \
-	   constraints/txc_top_func.sdc constraints/txc_top_shift.sdc $(HANDOFF)/txc_top/
+	   $(HANDOFF)/txc_top/
+	cp $(TOP_SDC) $(HANDOFF)/txc_top/txc_top_func.sdc
+	cp $(TOP_SHIFT_SDC) $(HANDOFF)/txc_top/txc_top_shift.sdc
 	cp $(CHECK_TOP)/synth/txc_top.v $(HANDOFF)/txc_top/txc_top_synth.v
 	cp $(TILE_FINAL)/txc_tile.gds $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef $(TILE_VIEW_FILES) \
-	   constraints/txc_tile_func.sdc constraints/txc_tile_shift.sdc $(HANDOFF)/txc_tile/
+	   $(HANDOFF)/txc_tile/
+	cp $(TILE_SDC) $(HANDOFF)/txc_tile/txc_tile_func.sdc
+	cp $(TILE_SHIFT_SDC) $(HANDOFF)/txc_tile/txc_tile_shift.sdc
 	cp $(TILE)/synth/txc_tile.v $(HANDOFF)/txc_tile/txc_tile_synth.v
-	tclsh scripts/check_handoff.tcl $(HANDOFF)
+	$(if $(HANDOFF_REFERENCE),mkdir -p $(HANDOFF)/reference && cp $(HANDOFF_REFERENCE) $(HANDOFF)/reference/)
+	tclsh scripts/check_handoff.tcl $(HANDOFF) $(if $(HANDOFF_REFERENCE),$(HANDOFF)/reference)
 	scripts/handoff_manifest.sh $(RUN) $(HANDOFF)
 
 # ======================================================================
@@ -556,7 +576,7 @@ $(TOP_ECO)/report/final/summary_%.txt: $(TOP_ECO_FINAL)/txc_top.spef flow/final_
 	mkdir -p $(@D)
 	$(top_base) LOG_DIR=$(@D) STAGE=report_$* CLOCK_TREE_BUILT=1 IN_DB=$(TOP_ECO_ROUTE)/fill.odb SPEF=$< \
 	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call top_corner_libs,$(call corner_of,$*))" \
-	SDC=constraints/txc_top_$(call mode_of,$*).sdc REPORT_DIR=$(@D) \
+	SDC=$(call top_mode_sdc,$(call mode_of,$*)) REPORT_DIR=$(@D) \
 	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
 
 $(TOP_ECO_FINAL)/txc_top.gds: $(TOP_ECO_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.gds flow/gds_merge.py
@@ -588,7 +608,7 @@ CHECK_SETTINGS ?= $(TILE_SETTINGS)
 TILE_PLACE_CHECK_DEF ?= $(TILE_PLACE)/detail_place.def
 
 check-floorplan: $(TILE_PLACE)/detail_place.odb
-	LEVEL=txc_tile SETTINGS=$(CHECK_SETTINGS) LIMITS=signoff/txc_tile.limits.toml DEF=$(TILE_PLACE_CHECK_DEF) \
+	LEVEL=txc_tile SETTINGS=$(CHECK_SETTINGS) LIMITS=$(TILE_LIMITS) DEF=$(TILE_PLACE_CHECK_DEF) \
 	LEF_FILES="$(KIT_LEFS)" openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 check-vt: $(TILE)/synth/txc_tile.v $(TILE_PLACE)/detail_place.odb
@@ -598,7 +618,7 @@ TOP_CHECK_SETTINGS ?= $(TOP_SETTINGS)
 TOP_CHECK_DEF      ?= $(TOP_PLACE)/detail_place.def
 
 check-floorplan-top: $(TOP_PLACE)/detail_place.odb
-	LEVEL=txc_top SETTINGS=$(TOP_CHECK_SETTINGS) LIMITS=signoff/txc_top.limits.toml DEF=$(TOP_CHECK_DEF) \
+	LEVEL=txc_top SETTINGS=$(TOP_CHECK_SETTINGS) LIMITS=$(TOP_LIMITS) DEF=$(TOP_CHECK_DEF) \
 	LEF_FILES="$(TOP_LEFS)" openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 # CI holds the synthesized top alone, since it places only the tile.
@@ -622,33 +642,34 @@ check-reset: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def $(CHECK_S
 	status=0; export RESET_RTL_LIST=$(CHECK_SOURCES)/tests/reset/rtl.f; \
 	for args in txc_tile txc_top "txc_tile $(TILE_FINAL)/txc_tile.v" \
 	            "txc_top $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v"; do \
-	  scripts/check_reset.sh $$args || status=1; \
+	  BUILD=$(abspath $(CHECK_BUILD)) scripts/check_reset.sh $$args || status=1; \
 	done; \
 	exit $$status
 
 # scan shift through every chain of the routed netlists
 check-scan: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def
-	scripts/check_scan.sh txc_tile $(TILE_FINAL)/txc_tile.v
-	scripts/check_scan.sh txc_top $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
+	BUILD=$(abspath $(CHECK_BUILD)) scripts/check_scan.sh txc_tile $(TILE_FINAL)/txc_tile.v
+	BUILD=$(abspath $(CHECK_BUILD)) scripts/check_scan.sh txc_top $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
 
 # setup at SS and hold at FF of the routed top with the routed tile's
 # netlist and parasitics in place of its view, both modes
 check-flat-timing: $(CHECK_TOP_FINAL)/txc_top.spef $(TILE_FINAL)/txc_tile.spef
-	scripts/check_flat_timing.sh $(CHECK_TOP_FINAL)/txc_top.v $(CHECK_TOP_FINAL)/txc_top.spef \
+	BUILD=$(abspath $(CHECK_BUILD)) FLAT_FUNC_SDC=$(TOP_SDC) scripts/check_flat_timing.sh $(CHECK_TOP_FINAL)/txc_top.v $(CHECK_TOP_FINAL)/txc_top.spef \
 	  $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef
 
 # load enables of the window path (plan section 5.3), read inside the RTL
 # hierarchy, which the sign-off's flattened mutant netlist does not keep
 LOAD_ENABLE_RUNS := "+test=idle" "+test=packets" "+test=reset" "+test=random +seed=1"
+CLOCK_PERIOD_NS  := 1
 
 check-load-enables: $(CHECK_SOURCE_DEPS)
-	cells=$$(scripts/cell_models.sh $(BUILD)/load_enables/cells | grep '_SEQ_.*_L\.v$$'); \
+	cells=$$(scripts/cell_models.sh $(CHECK_BUILD)/load_enables/cells | grep '_SEQ_.*_L\.v$$'); \
 	[ -s "$$cells" ] || exit 2; \
 	status=0; \
 	for run in $(LOAD_ENABLE_RUNS); do \
-	  log=$(BUILD)/load_enables/$$(echo "$$run" | tr -d "+" | tr " " ",").log; \
+	  log=$(CHECK_BUILD)/load_enables/$$(echo "$$run" | tr -d "+" | tr " " ",").log; \
 	  SIM_TOP=txc_tb SIM_LISTS=$(CHECK_SOURCES)/tb/files.f SIM_FILES=$(CHECK_SOURCES)/tests/gating/txc_load_enable_check.sv \
-	  SIM_LIBRARIES="$$cells" SIM_PLUSARGS="$$run +period_ns=1" SIM_SECONDS=600 SIM_LOG=$$log $(SIMULATE) \
+	  SIM_LIBRARIES="$$cells" SIM_PLUSARGS="$$run +period_ns=$(CLOCK_PERIOD_NS)" SIM_SECONDS=600 SIM_LOG=$$log $(SIMULATE) \
 	  && ! grep -q "BENCH FAIL" $$log && [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] \
 	  || { echo "load enables: $$run failed, see $$log"; status=1; }; \
 	done; \
@@ -712,6 +733,60 @@ signoff:
 # The 1.0 top's own sign-off, after make signoff has signed off the tile.
 signoff-1.0:
 	signoff run -j $(THREADS) signoff/txc_top.toml $(SIGNOFF_FLAGS)
+
+# ======================================================================
+# Release 1.2: the 1,100 MHz grade
+# ======================================================================
+
+# The grade builds the function of release 1.1 at 909 ps, from the same
+# patched copies under build/eco, into folders of its own: every target
+# above runs for the grade as grade-TARGET, with the grade's constraints,
+# settings, limits and folders in place of the 1.0 and 1.1 ones (plan
+# section 9). The tile is synthesized from rtl/, which the patches leave
+# as it is; the top from the patched copies, as a whole and not as a
+# change on a routed database.
+GRADE_TILE := $(BUILD)/tile_1100
+GRADE_TOP  := $(BUILD)/top_1100
+GRADE_VARS  = TILE=$(GRADE_TILE) TILE_SDC=constraints/txc_tile_1100_func.sdc \
+              TILE_SETTINGS=flow/txc_tile_1100_settings.tcl TILE_LIMITS=signoff/txc_tile_1100.limits.toml \
+              TILE_SIGNOFF=signoff/txc_tile_1100.toml \
+              TOP=$(GRADE_TOP) TOP_SDC=constraints/txc_top_1100_func.sdc \
+              TOP_SETTINGS=flow/txc_top_1100_settings.tcl TOP_LIMITS=signoff/txc_top_1100.limits.toml \
+              TOP_SIGNOFF=signoff/txc_top_1100.toml TOP_RTL="$(TOP_ECO_RTL)" TOP_SOURCE_DEPS=$(ECO)/patched \
+              CHECK_TOP=$(GRADE_TOP) HANDOFF=$(BUILD)/handoff_1100 CLOCK_PERIOD_NS=0.909
+
+grade-%: FORCE
+	$(MAKE) $* $(GRADE_VARS)
+
+# Both grade levels to GDS, with the release 1.1 levels, whose routed
+# layouts are the grade's [frozen] starts, built beside them; then the
+# sign-off of both grade levels, one at a time, and every own check on
+# the grade. Every level and check runs even when one fails, and the
+# target fails at the end if any did.
+GRADE_FAILED := $(BUILD)/signoff_1100.failed
+
+release-1.1-levels:
+	$(MAKE) tile-final tile-views
+	$(MAKE) top-final
+	$(MAKE) top-eco-final
+
+grade-levels:
+	$(MAKE) grade-tile-final grade-tile-views
+	$(MAKE) grade-top-final
+
+signoff-1100:
+	$(MAKE) -j2 release-1.1-levels grade-levels
+	rm -f $(GRADE_FAILED)
+	for config in txc_tile_1100 txc_top_1100; do \
+	  signoff run -j $(THREADS) signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$config" >> $(GRADE_FAILED); \
+	done
+	$(MAKE) -k $(addprefix grade-,$(SIGNOFF_CHECKS)) || echo "own checks" >> $(GRADE_FAILED)
+	@if [ -s $(GRADE_FAILED) ]; then echo "failed:"; cat $(GRADE_FAILED); exit 1; fi
+
+# The grade's hand-off, whose abstracts must match release 1.1's.
+handoff-1100:
+	$(MAKE) tile-views top-views
+	$(MAKE) grade-handoff HANDOFF_REFERENCE="$(TILE_VIEWS)/txc_tile.lef $(TOP_VIEWS)/txc_top.lef"
 
 # ======================================================================
 # Bump probe

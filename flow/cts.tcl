@@ -73,6 +73,28 @@ puts "port buffers: $port_buffers put back"
 # The tree builder puts memories on a tree of their own, clocked well
 # ahead of the registers. Their clock pins leave the clock net here and
 # join the register tree once it stands.
+#
+# A memory clock pin that a clock gate of its own drives (release 1.1,
+# plan section 5.5) keeps its gate, and the gate's clock pin takes the
+# memory pin's place: it leaves the clock net now and joins the register
+# tree beside the memory later, and the gate, at the size that the
+# settings name, drives the memory pin itself.
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  set gate NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set gate [$other getInst]
+    } elseif {[[$other getMTerm] getName] ni $::cts_macro_clock_pins} {
+      return NULL
+    }
+  }
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    return $gate
+  }
+  return NULL
+}
+
 set detached {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $cts_detached_masters} continue
@@ -80,6 +102,15 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ni $cts_macro_clock_pins} continue
     if {[$iterm getNet] eq "NULL"} {
       error "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+    set gate [gate_of $iterm]
+    if {$gate ne "NULL"} {
+      if {![info exists cts_memory_gate_master]} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] has a clock gate of its own, and the settings name no size for it"
+      }
+      $gate swapMaster [$db findMaster $cts_memory_gate_master]
+      puts "memory clock gate: [$gate getName] drives [$inst getName]/[[$iterm getMTerm] getName] as $cts_memory_gate_master"
+      set iterm [$gate findITerm CLK]
     }
     lappend detached [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
@@ -293,6 +324,11 @@ if {[llength $detached]} {
       set iterm [lindex $entry 0]
       $iterm connect $feed
       lappend pins [get_pins [pin_name $iterm]]
+    }
+    if {[string match ICG* [[[lindex $entries 0 0] getInst] getMaster] getName]]} {
+      puts [format "memory clock: gate %s on %s, %.1f um away, %+.1f ps from the aim" \
+              $name [$feed getName] [expr {double($distance) / $dbu}] $miss]
+      continue
     }
     set buffer [insert_buffer -buffer_cell $cts_memory_buffer -load_pins $pins \
                   -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \

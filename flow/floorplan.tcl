@@ -30,11 +30,17 @@ foreach lib [$db getLibs] {
 }
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
-set core_area   [expr {$cell_area / $utilization}]
-set core_rows   [expr {int(ceil(sqrt($core_area * $aspect_ratio) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width  [expr {$core_sites * $site_width}]
+# A level that must keep an earlier release's outline names its core in
+# the settings, and the synthesized area then only sets the utilization.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area   [expr {$cell_area / $utilization}]
+  set core_rows   [expr {int(ceil(sqrt($core_area * $aspect_ratio) / $row_height))}]
+  set core_height [expr {$core_rows * $row_height}]
+  set core_sites  [expr {int(ceil($core_area / $core_height / $site_width))}]
+  set core_width  [expr {$core_sites * $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
