@@ -76,9 +76,9 @@ puts "port buffers: $port_buffers put back"
 #
 # A memory clock pin that a clock gate of its own drives (release 1.1,
 # plan section 5.5) keeps its gate, and the gate's clock pin takes the
-# memory pin's place: it leaves the clock net now and joins the register
-# tree beside the memory later, and the gate, at the size that the
-# settings name, drives the memory pin itself.
+# memory pin's place: it leaves the clock net now and joins the memory's
+# clock buffer later. The gate, at the size that the settings name,
+# drives the memory pin itself.
 proc gate_of {iterm} {
   set net [$iterm getNet]
   set gate NULL
@@ -109,10 +109,11 @@ foreach inst [$block getInsts] {
         error "[$inst getName]/[[$iterm getMTerm] getName] has a clock gate of its own, and the settings name no size for it"
       }
       $gate swapMaster [$db findMaster $cts_memory_gate_master]
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
       puts "memory clock gate: [$gate getName] drives [$inst getName]/[[$iterm getMTerm] getName] as $cts_memory_gate_master"
       set iterm [$gate findITerm CLK]
     }
-    lappend detached [list $iterm [[$iterm getNet] getName]]
+    lappend detached [list $iterm [[$iterm getNet] getName] [$inst getName] [expr {$gate ne "NULL"}]]
     $iterm disconnect
   }
 }
@@ -284,8 +285,8 @@ if {[llength $detached]} {
   # clock pins by memory
   set memories {}
   foreach entry $detached {
-    lassign $entry iterm root_name
-    dict lappend memories [[$iterm getInst] getName] [list $iterm $root_name]
+    lassign $entry iterm root_name memory gated
+    dict lappend memories $memory [list $iterm $root_name $gated]
   }
 
   set reach [expr {round($cts_memory_reach * $dbu)}]
@@ -296,6 +297,9 @@ if {[llength $detached]} {
     }
     set arrivals [dict get $registers $root_name]
     set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $cts_memory_lead - $cts_memory_buffer_delay}]
+    if {[lindex $entries 0 2]} {
+      set target [expr {$target - $cts_memory_gate_delay}]
+    }
     lassign [centre [lindex $entries 0 0]] pin_x pin_y
     set best {}
     foreach tap [dict get $taps $root_name] {
@@ -324,11 +328,6 @@ if {[llength $detached]} {
       set iterm [lindex $entry 0]
       $iterm connect $feed
       lappend pins [get_pins [pin_name $iterm]]
-    }
-    if {[string match ICG* [[[lindex $entries 0 0] getInst] getMaster] getName]]} {
-      puts [format "memory clock: gate %s on %s, %.1f um away, %+.1f ps from the aim" \
-              $name [$feed getName] [expr {double($distance) / $dbu}] $miss]
-      continue
     }
     set buffer [insert_buffer -buffer_cell $cts_memory_buffer -load_pins $pins \
                   -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
@@ -366,6 +365,47 @@ if {[llength $detached]} {
     set arrivals [lsort -real $arrivals]
     puts [format "clock arrival at SS: %-18s %5d pins, %6.1f to %6.1f ps, mean %6.1f ps" $kind [llength $arrivals] \
             [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+
+# ======================================================================
+# Weak tree buffers
+# ======================================================================
+
+# The builder can leave a small buffer driving a net whose loads lie far
+# apart. Where the slowest edge at the loads of a tree buffer's net is
+# over the tree's slew aim at SS, the buffer takes the next size of the
+# tree's list, and again if that is not enough. Port, lag and memory
+# clock buffers keep the size that they were given.
+if {[info exists cts_resize_passes]} {
+  for {set pass 1} {$pass <= $cts_resize_passes} {incr pass} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach inst [$block getInsts] {
+      set size [lsearch $cts_buffers [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $cts_buffers] - 1} continue
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      set slew 0.0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [expr {max($slew, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+      }
+      if {$slew <= $cts_max_slew} continue
+      if {[$inst isDoNotTouch]} {
+        puts [format "weak tree buffers: %s keeps its size, %.1f ps at its loads" [$inst getName] $slew]
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $cts_buffers [expr {$size + 1}]]]
+      incr resized
+    }
+    puts "weak tree buffers: pass $pass resized $resized"
+    if {!$resized} break
   }
 }
 

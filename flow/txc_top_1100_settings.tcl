@@ -11,9 +11,18 @@ source [file join [file dirname [info script]] txc_top_settings.tcl]
 # ======================================================================
 
 # The grade is built from the RTL of release 1.1, whose memory clock pins
-# each have a clock gate of their own (plan section 5.5). The tree
-# builder hangs each such gate where it would hang the memory's own
-# clock buffer, and the gate drives the pin itself, at the size of the
-# 1.1 write gates, which kept the pin's edge within the clock slew
-# limit; the synthesized ICGx2 gave 103 ps at TT.
+# each have a clock gate of their own (plan section 5.5). Each gate
+# drives its pin itself, at the size of the 1.1 write gates, which kept
+# the pin's edge within the clock slew limit where the synthesized ICGx2
+# gave 103 ps at TT.
 set cts_memory_gate_master ICGx8DC_ASAP7_75t_L
+
+# Each memory's gates hang on one memory clock buffer of their own, as
+# the memory alone did in release 1.0, so that their clock pins (6.8 fF
+# each) load no tree net; the aim allows for the gate's delay too.
+set cts_memory_gate_delay 30
+
+# Tree buffers whose loads see more than the tree's slew aim at SS are
+# upsized, in up to three passes; the first grade run left a BUFx4
+# driving ten leaf buffers with 110 ps at their inputs at SS.
+set cts_resize_passes 3
