@@ -147,10 +147,10 @@ $(TILE)/equivalence.pass: $(TILE)/equivalence/inputs.sha
 tile-equivalence: $(TILE)/equivalence.pass
 
 # sign-off of constraints and taps on the placed tile
-TILE_SIGNOFF ?= signoff/txc_tile.toml
+TILE_SIGNOFF := signoff/txc_tile.toml
 
 tile-early: $(TILE_PLACE)/detail_place.odb
-	signoff run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE_PLACE)/detail_place.def --out $(BUILD)/signoff_early_tile
+	signoff run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE_PLACE)/detail_place.def --out $(TILE)/signoff_early
 
 # ======================================================================
 # Tile clock tree and routing
@@ -591,13 +591,13 @@ top-eco-final: $(TOP_ECO)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(TOP_ECO
                $(TOP_ECO_FINAL)/txc_top.gds
 
 # sign-off of constraints and taps, on the synthesized and the placed top
-TOP_SIGNOFF ?= signoff/txc_top.toml
+TOP_SIGNOFF := signoff/txc_top.toml
 
 top-synth-early: $(TOP)/synth/txc_top.v $(TILE_VIEW_FILES)
-	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $< --out $(BUILD)/signoff_early_top_synth
+	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $< --out $(TOP)/signoff_early_synth
 
 top-early: $(TOP_PLACE)/detail_place.odb $(TILE_VIEW_FILES)
-	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP_PLACE)/detail_place.def --out $(BUILD)/signoff_early_top
+	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP_PLACE)/detail_place.def --out $(TOP)/signoff_early
 
 # ======================================================================
 # Own checks
@@ -836,3 +836,7 @@ test:
 	signoff run signoff/txc_top_eco.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff_test_txc_top_eco
 	$(MAKE) check-load-enables
 	$(MAKE) ci
+	signoff run signoff/txc_tile_1100.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_tile_1100
+	signoff run signoff/txc_top_1100.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top_1100
+	$(MAKE) grade-tile-place
+	$(MAKE) grade-tile-early

@@ -213,3 +213,93 @@ are listed below with the correction of the top's mutant row.
      - The row `txc_top:mutants:control` starts with 'tool:', names the runs, and names `make check-load-enables` as the own check for 90, 105 and 107. Survivors 92, 94, 108 and 97 stay named as the ones that the bar allows for.
      - `make check-load-enables`; signoff/pending
      - closed
+
+3. Release 1.2 review
+=====================
+
+The 1,100 MHz grade of plan section 9 changes the timing plan, so its first
+draft was reviewed against the requirements, the interface specification and
+the plan alone. The review worked the update loop with the same segment in
+consecutive cycles, a table lookup across the boundary, a tap input and a
+result output at their budgets, a scan shift path at FF with SLVT at both
+ends, and the split of the tile's port budgets. The loop, the lookup, the tap
+and result ports, the shift path and the split work as drafted, and its
+findings are listed below. The routed grade of run R14 gave the figures that
+the fixes cite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - GR-1
+     - The draft gave the read enable 8 ps of margin at the 1.1 gate places, from a top share of 322 ps, but the 442 ps of 1.1 slack at the read gates allows the tile, the wire and the gate's setup at most 258 ps together, so the same places leave at least 351 ps at 909 ps.
+     - serious
+     - The share had counted the capture at the mean, not at the early gate clock. Section 9.2 gives the bound, and the real reason for new gate places: the grade is placed and routed anew, so the tree must place the gates itself. The grade's read gates keep 405.3 ps (R14).
+     - top `slack` of the grade's sign-off (clock gate checks); tile port budgets
+     - closed
+   * - GR-2
+     - New gate places move the memory edges, which the draft did not give, so hold at the memory inputs and the read and row buffer data could lose what the draft scaled from 1.1.
+     - minor
+     - Section 9.2 gives every memory's edge at SS and FF against the registers' mean in both releases. The latest edges come no later than in 1.1, hold at the memory inputs keeps 11.2 ps (row buffers) and 14.0 ps (tables) at FF, and the read data keep 368.5 ps (tables) and 151.1 ps (row buffers) (R14).
+     - top `slack` (hold at FF, both modes) of the grade's sign-off; flat timing check
+     - closed
+   * - GR-3
+     - The input split gives the top 540 ps against its measured 540 ps, 0 ps of margin, where the draft claimed at least 7 ps for each level.
+     - minor
+     - The claim is corrected: the tile keeps 37 ps over its input share and the top none, because the top is timed by whole paths with the tile's views. The grade's top keeps 206.8 ps on the configuration inputs (R14).
+     - tile port budgets; top `slack` of the grade's sign-off
+     - closed
+   * - GR-4
+     - The tile's `scan_out` had no budget row, yet it is the boundary path that misses by 28 ps at 909 ps with the 1.1 layout.
+     - minor
+     - Section 9.1 gives the scan outputs' row: the tile keeps 279 ps (211 ps taken) and the top the 100 ps of wire that the 500 ps port delay leaves. The grade's top buffers the wire and keeps 19.8 ps (R14).
+     - tile port budgets; top `slack` of the grade's sign-off
+     - closed
+   * - GR-5
+     - The draft aimed the clock-pin slew at TT, while the tree is to be built to its limit at the slow corner.
+     - serious
+     - The tree is built at SS with a 60 ps aim, and a pass after the builder upsizes any tree buffer whose loads see more at SS (section 9.7). The sign-off judges the register clock pins at TT.
+     - sign-off `clocks`; the flow's clock-net slew report at SS, TT and FF
+     - closed
+   * - GR-6
+     - SLVT on a third of a path's cells recovers 44.3 ps, short of the 48 ps miss, and the expected share was not counted.
+     - minor
+     - Section 9.6 gives the 36% of the worst path's cells needed at best and the measured shares: 1.9% in the tile and 6.9% at the top (R14).
+     - own SLVT share check on the routed levels
+     - closed
+   * - GR-7
+     - Static drop was not derived for the higher current.
+     - minor
+     - Section 9.8 gives the 1.1 drops (0.23% and 0.52%) and their scaled values for the grade.
+     - sign-off `ir` of both grade levels
+     - closed
+   * - GR-8
+     - The power goal's headroom was not derived, and ungated leakage weighs more in the idle figure.
+     - note
+     - Section 9.8 gives the 1.1 leakage (0.23 mW of standard cells at TT) and bounds the SLVT part.
+     - sign-off goal `power_mw`; own idle check on the grade
+     - closed
+   * - GR-9
+     - The interface specification gives `clk` as 1.0 GHz only.
+     - note
+     - The specification's `clk` row gives both grades.
+     - grade sign-off configurations
+     - closed
+   * - GR-10
+     - The enables of the top's root gates were not worked at 909 ps.
+     - note
+     - Section 9.4 gives their slack in the grade: 498.7 to 570.0 ps (R14).
+     - top `slack` of the grade's sign-off
+     - closed
+   * - GR-11
+     - The order of SLVT swaps and hold repair was not stated; a swap after hold repair could use up the flat hold margin.
+     - note
+     - Section 9.7 states that every stage repairs hold after setup, and no later stage swaps cells.
+     - flat timing check at FF, both modes
+     - closed

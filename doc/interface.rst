@@ -41,7 +41,7 @@ The top has the ports below.
 =============== ===== ===== ==================================================
 Port            Dir   Width Meaning
 =============== ===== ===== ==================================================
-`clk`           in    1     clock, 1.0 GHz
+`clk`           in    1     clock, 1.0 GHz (release 1.1) or 1,100 MHz (release 1.2)
 `rst_n`         in    1     synchronous reset, active low
 `tap_valid`     in    1     a beat is present
 `tap_pkt`       in    1     the beat is a packet, not pixels

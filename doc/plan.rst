@@ -436,3 +436,194 @@ gate-level failures of run R6 came from the bench's drive of the pins, not
 from the design. A later change to rtl/ needs a reason from a report, a
 review finding or a failing test, named in its commit message and in the
 run record that follows it.
+
+9. The 1,100 MHz grade (release 1.2)
+====================================
+
+Release 1.2 is a faster speed grade of release 1.1: the same function, memory
+clock gates included, at 1,100 MHz (a 909 ps period), at the outline, pins and
+pin order of release 1.1 at both levels, so that the chip can take either grade
+in the same place. Every other target holds as in sections 1 to 7: SS 0.63 V
+100 C with 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold at FF, scan
+shift at 100 MHz, the tap and result budgets of 400 ps and 450 ps in absolute
+time, a latency of 17 cycles, the SLVT share, the drop shares, the clock-pin
+slew and the idle limit.
+
+The grade is built from the RTL of release 1.1 into folders of its own, with
+its own constraints and settings, and both levels are placed and routed anew.
+The 1.0 and 1.1 flows stay as they are. Figures marked 1.1 come from the
+routed release 1.1 levels (the databases of run R13), and figures marked 1.2
+from the grade's first routed levels (run R14), both timed at SS in the
+functional mode with extracted wires unless another corner is named.
+
+9.1 Tile port budgets
+---------------------
+
+Of the 909 ps period, 30 ps go to setup uncertainty, which leaves 879 ps for
+each path across the tile boundary, where section 4.5 shared 970 ps as 600 ps
+to the top and 370 ps to the tile. That split no longer adds up, so each group
+of ports is split anew from the largest share that each level took of it in
+release 1.1. The table gives those shares, the grade's budgets and the tile's
+shares in the grade, all counted from the mean clock arrival at the tile's
+registers.
+
+=============================== ========= ========= ========= ========= =========
+Ports                           top, 1.1  tile, 1.1 top       tile      tile, 1.2
+                                                    budget    budget
+=============================== ========= ========= ========= ========= =========
+inputs                          540 ps    302 ps    540 ps    339 ps    285 ps
+flag outputs                    643 ps    198 ps    650 ps    229 ps    158 ps
+code and statistics outputs     529 ps    239 ps    600 ps    279 ps    226 ps
+scan outputs                    see below 226 ps    600 ps    279 ps    211 ps
+=============================== ========= ========= ========= ========= =========
+
+The top's largest input share is the packet data into the tiles'
+configuration registers, and the tile's is the valid inputs into the tile's
+root clock gate, whose clock arrives ahead of the tile's registers. The flag
+outputs take the largest top share, because the eight tiles' flags are merged
+into the result word across the band. Each group keeps at least 37 ps over the
+sum of its two largest shares, even where they lie on different ports. The
+input budget gives the top exactly its 1.1 share and the tile 37 ps over its
+own, and the output budgets leave each level at least 7 ps over its own. The
+tile's sign-off holds it to these budgets, and the grade's tile keeps at least
+31 ps inside each. The top is timed with the tile's own timing views, so its
+sign-off times each whole path, whatever the split.
+
+A scan output runs from the tile's last scan flop to the top's `scan_out`
+port, whose 500 ps output delay (section 4 of the integration notes) stands in
+the functional mode too. The tile's 279 ps and the port's 500 ps leave the
+top 100 ps of wire from the tile's pin to the north edge, across the band.
+Release 1.1 took 62.6 ps less than the whole 970 ps and would miss by 28 ps at
+909 ps. The grade's top buffers the wire and keeps 19.8 ps, the top's worst
+path.
+
+9.2 Memory clocks and the table round trip
+------------------------------------------
+
+Release 1.1 put each memory gate on the input of the memory's clock buffer of
+release 1.0, as a change on the routed 1.0 top. The grade is placed and
+routed anew, so the tree places the gates itself: each memory's gates (one for
+a row buffer, two for a table) take one memory clock buffer of their own,
+hung where section 5.1 hangs a memory's buffer, on the tree net within 40 um
+whose edge comes latest but no later than the registers' mean arrival less
+105 ps (the 30 ps lead, 45 ps for the buffer and 30 ps for the gate). Each
+gate, an ICGx8DC, drives its memory's pin. The grade's first run hung the
+gates on the tree nets with their clock pins, and the six gates of tables 0,
+4 and 5 on one net gave 214 ps of slew at SS at their clock pins, so the
+buffer goes in front.
+
+The table gives the memory clock arrivals and the mean arrival at the top's
+registers, at SS and FF in both releases.
+
+=============================== ======================== ========================
+Item                            1.1                      1.2
+=============================== ======================== ========================
+row buffer clock pins, SS       465.9 to 515.4 ps        455.2 to 462.6 ps
+table clock pins, SS            250.9 to 473.8 ps        238.5 to 431.9 ps
+top registers' mean, SS         472.7 ps                 438.0 ps
+row buffer clock pins, FF       264.9 to 292.3 ps        267.1 to 272.9 ps
+table clock pins, FF            142.9 to 269.9 ps        139.0 to 241.1 ps
+top registers' mean, FF         270.0 ps                 251.6 ps
+=============================== ======================== ========================
+
+Against the registers' mean, the grade's latest memory edges come no later
+than release 1.1's: at FF the row buffers' at 21 ps after it (1.1: 22 ps) and
+the tables' at 11 ps before it (1.1: level with it). The row buffers' edges
+lie closer together, so their earliest comes 16 ps after the mean instead of
+5 ps before, and hold at their inputs falls from 15.0 to 11.2 ps at FF, and at
+the tables' inputs from 15.8 to 14.0 ps. The tree found no late enough net
+within reach of tables 0, 1, 4, 5 and 7, which it clocks 94 to 157 ps ahead
+of the aim, as the 1.0 tree did with tables 0, 3 and 4.
+
+The read enable leaves the tile at its code register. In release 1.1 it had
+at least 442 ps of setup slack at the read gates, with gate clocks up to
+about 270 ps ahead of the mean, so the tile's share, the wire and the gate's
+setup together took at most 970 - 270 - 442 = 258 ps, and the same places
+would leave at least 351 ps at 909 ps. The grade's read gates keep 405.3 ps.
+The read data return through the nibble select register, with 368.5 ps, and
+the write port's inputs, from the decoder's table write registers, keep 175.4
+ps of setup and 14.0 ps of hold at FF.
+
+9.3 Row buffers
+---------------
+
+The row buffers' gates sit behind the feeder gate, and their read data enter
+the feeder's column registers. That path had 194.7 ps of setup slack in
+release 1.1, so about 104 ps at 909 ps with the same edges, and keeps 151.1
+ps in the grade, whose row buffer edges come 17 to 25 ps after the
+registers' mean at SS instead of 7 ps before to 43 ps after it. The buffers' address
+and write data come from the decoder with 123.0 ps of setup and 11.2 ps of
+hold at FF.
+
+9.4 Top ports and gate enables
+------------------------------
+
+The tap and result budgets stay in absolute time, so each of these paths
+loses the whole 91 ps. The taps had 130.4 ps of slack in release 1.1, so 39 ps
+at 909 ps, and keep 68.1 ps in the grade. The results had 112.7 ps, so 22 ps,
+and keep 133.9 ps. The reset input keeps its 500 ps input delay, and the
+decoder's use of the raw `rst_n` had 100.4 ps, so 9 ps, and keeps 51.9 ps.
+The scan outputs are given in section 9.1. The enables of the top's three root
+gates come from the decoder's enable registers and keep 498.7 ps (result
+path), 526.0 ps (feeder) and 570.0 ps (statistics), and the row buffer gates'
+enable from the decoder's pixel valid register 404.8 ps. Shift mode runs at
+100 MHz and is unchanged.
+
+9.5 Registers inside each level
+-------------------------------
+
+The update loop takes about 810 ps in LVT and about 880 ps with setup and
+derate (section 7), against the 879 ps now allowed. The routed 1.1 tile's
+worst path was the window contrast sum (885 ps of data, +43.3 ps at 1,000 ps),
+which would miss by 47.7 ps at 909 ps. The top's worst register path inside
+the top was the statistics engine's multiplier input (+67.5 ps), which would
+miss by 24 ps. Synthesis at 909 ps and repair at 909 ps close both: the
+grade's tile keeps +35.8 ps, on a path into the update square register, and
+the statistics engine +36.3 ps.
+
+9.6 Threshold flavours
+----------------------
+
+SLVT cells are about 15% faster than LVT at SS (a BUFx4's delay at the
+smallest load and slew) and leak about six times as much (an INVx2 at SS).
+The worst miss above, 47.7 ps of an 885 ps path, is 5.4% of the path, which
+needs SLVT on at least 36% of that path's cells at the best ratio. Synthesis
+and repair choose SLVT by slack alone, where a path needs it. The grade takes
+1.9% SLVT in the tile and 6.9% at the top, against 1.3% and 3.9% in release
+1.1 and 25% allowed.
+
+9.7 Clock tree and hold
+-----------------------
+
+The tree is built at SS with a 60 ps slew aim and balanced as in section 5:
+the top's registers at the tiles' registers' mean arrival and each memory's
+gates ahead of it by section 9.2's lead. A tree buffer whose loads see more
+than 60 ps at SS after the builder is upsized, in up to three passes, because
+the grade's first run left a BUFx4 driving ten leaf buffers with 110 ps at
+their inputs. The sign-off holds the register clock pins to 60 ps at TT, and
+the flow's reports give every pin on a clock net at SS, TT and FF.
+
+Hold is repaired at FF in both modes with margins of 10 ps in the tile and
+15 ps at the top, after setup repair in every stage, so that no later SLVT or
+size change shortens a repaired path. SLVT cells are faster at FF too, so a
+short path whose cells turn SLVT loses hold, most of all on scan paths, where
+one flop's output drives the next flop's scan input directly. The flat timing
+across the hierarchy, which read hold inside a tile 4 to 6 ps worse than the
+tile alone, is checked at FF in both modes on the routed levels.
+
+9.8 Power and drop
+------------------
+
+The sustained workload took 122.3 mW in release 1.1 (run R13). At 1,100 MHz
+the dynamic power rises by 10%, to about 134.5 mW. The standard cells of the
+1.1 top leaked 0.23 mW at TT in the workload report of its hand-off, so even
+six times that leakage on a quarter of the cells would add well under 1 mW.
+The SLVT cells and upsized drivers of the repair add a few milliwatts of
+switching at most, so the grade's goal is at most 140 mW on the same
+workload. The idle limits of section 6 hold as ratios of the workload's
+power, and the ungated leakage weighs a little more in the idle figure.
+
+The static drop was 0.23% in the tile and 0.52% at the top in release 1.1,
+against shares of 1.0% and 2.0%. With 10% more current in the tile and about
+6% more at the top, where the memories' fixed estimates dominate, the grade
+should drop about 0.25% and 0.55%.
