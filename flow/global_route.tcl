@@ -46,6 +46,39 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] ||
 repair_timing -setup -setup_margin $repair_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $repair_hold_margin {*}[tool_options repair_hold]
+
+# Where the settings name ports, every register input that they launch
+# keeps a larger hold margin: a delay cell goes in front of each one under
+# it, and grows a size while the input stays under it.
+if {[info exists port_hold_ports]} {
+  set launching [get_ports $port_hold_ports]
+  set delay_cells {}
+  for {set round 0} {1} {incr round} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -from $launching -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $port_hold_margin] {
+      lappend short [get_full_name [get_property $path endpoint]]
+    }
+    puts [format "port hold round %d: %d inputs under %.0f ps" $round [llength $short] $port_hold_margin]
+    if {![llength $short]} break
+    if {$round == [llength $hold_cells]} {
+      error "[llength $short] inputs from $port_hold_ports are still under the port hold margin, first [lindex $short 0]"
+    }
+    foreach pin_name $short {
+      if {[dict exists $delay_cells $pin_name]} {
+        set cell [dict get $delay_cells $pin_name]
+        set size [lsearch $hold_cells [get_property $cell ref_name]]
+        replace_cell $cell [lindex $hold_cells [expr {$size + 1}]]
+        continue
+      }
+      set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin_name] \
+                  -buffer_name hold_port -net_name hold_port_net]
+      dict set delay_cells $pin_name $cell
+    }
+    estimate_parasitics -global_routing
+  }
+  puts "port hold: [dict size $delay_cells] delay cells"
+}
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -26,3 +26,18 @@ set cts_memory_gate_delay 30
 # upsized, in up to three passes; the first grade run left a BUFx4
 # driving ten leaf buffers with 110 ps at their inputs at SS.
 set cts_resize_passes 3
+
+# ======================================================================
+# Timing repair
+# ======================================================================
+
+# The flat timing of the whole block counts the taps' input delay from
+# the mean over every register, tiles' included, which at FF comes about
+# 13 ps earlier than the top's own mean, so the first grade run held the
+# tap registers at +8.9 ps alone and -4.2 ps flat, and with the taps
+# repaired a scan input's first flop at -1.2 ps flat. Every register
+# input that a tap, scan or reset port launches keeps 30 ps of hold on
+# the global route's wires, which read the taps' hold up to 8 ps better
+# than extraction.
+set port_hold_ports  {tap_valid tap_pkt tap_last tap_data* scan_in* rst_n}
+set port_hold_margin 30
