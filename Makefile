@@ -687,13 +687,13 @@ $(ACTIVITY)/cells.txt:
 	scripts/cell_models.sh $(@D)/cells > $@
 
 $(ACTIVITY)/workload.saif: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
-	$(bench_gate) SIM_LOG=$(ACTIVITY)/workload.log SIM_SAIF=$@ SIM_PLUSARGS=+test=workload $(SIMULATE)
+	$(bench_gate) SIM_LOG=$(ACTIVITY)/workload.log SIM_SAIF=$@ SIM_PLUSARGS="+test=workload +period_ns=$(CLOCK_PERIOD_NS)" $(SIMULATE)
 
 $(ACTIVITY)/idle.vcd: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
-	$(bench_gate) SIM_LOG=$(ACTIVITY)/idle.log SIM_VCD=$@ SIM_PLUSARGS=+test=idle $(SIMULATE)
+	$(bench_gate) SIM_LOG=$(ACTIVITY)/idle.log SIM_VCD=$@ SIM_PLUSARGS="+test=idle +period_ns=$(CLOCK_PERIOD_NS)" $(SIMULATE)
 
 check-idle-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.vcd
-	BUILD=$(abspath $(CHECK_BUILD)) scripts/check_idle_power.sh $(if $(IDLE_TOTAL_LIMIT),--total-limit $(IDLE_TOTAL_LIMIT)) --design txc_top --scope txc_tb/dut --sdc $(TOP_SDC) --spef $(CHECK_TOP_FINAL)/txc_top.spef \
+	BUILD=$(abspath $(CHECK_BUILD)) scripts/check_idle_power.sh $(if $(IDLE_TOTAL_LIMIT),--total-limit $(IDLE_TOTAL_LIMIT)) --period $(CLOCK_PERIOD_NS) --design txc_top --scope txc_tb/dut --sdc $(TOP_SDC) --spef $(CHECK_TOP_FINAL)/txc_top.spef \
 	  $(foreach k,0 1 2 3 4 5 6 7,--spef u_tile$(k)=$(TILE_FINAL)/txc_tile.spef) \
 	  --workload $< $(ACTIVITY)/workload.log --idle $(ACTIVITY)/idle.vcd $(ACTIVITY)/idle.log \
 	  $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
@@ -701,7 +701,7 @@ check-idle-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.vcd
 # no memory clock edge in the idle run's 10,000-cycle window (plan
 # section 5.5); the 1.0 top fails it, since its tables are clocked
 check-macro-clocks: $(ACTIVITY)/idle.vcd
-	scripts/check_macro_clocks.sh --design txc_top --scope txc_tb/dut --idle $(ACTIVITY)/idle.vcd $(ACTIVITY)/idle.log \
+	scripts/check_macro_clocks.sh --period $(CLOCK_PERIOD_NS) --design txc_top --scope txc_tb/dut --idle $(ACTIVITY)/idle.vcd $(ACTIVITY)/idle.log \
 	  $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v
 
 # ======================================================================

@@ -21,6 +21,7 @@ total_limit_percent=""
 while (( $# )); do
   case $1 in
     --design)      design=$2; shift 2 ;;
+    --period)      period_ns=$2; shift 2 ;;
     --scope)       scope=$2; shift 2 ;;
     --sdc)         sdc=$2; shift 2 ;;
     --spef)        spefs+=("$2"); shift 2 ;;

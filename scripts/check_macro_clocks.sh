@@ -17,6 +17,7 @@ netlists=()
 while (( $# )); do
   case $1 in
     --design) design=$2; shift 2 ;;
+    --period) period_ns=$2; shift 2 ;;
     --scope)  scope=$2; shift 2 ;;
     --idle)   idle_activity=$2; idle_log=$3; shift 3 ;;
     -*)       echo "check_macro_clocks: unknown option $1" >&2; exit 2 ;;
