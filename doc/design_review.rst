@@ -224,7 +224,7 @@ consecutive cycles, a table lookup across the boundary, a tap input and a
 result output at their budgets, a scan shift path at FF with SLVT at both
 ends, and the split of the tile's port budgets. The loop, the lookup, the tap
 and result ports, the shift path and the split work as drafted, and its
-findings are listed below. The routed grade of run R14 gave the figures that
+findings are listed below. The routed grade of run R15 gave the figures that
 the fixes cite.
 
 .. list-table::
@@ -240,25 +240,25 @@ the fixes cite.
    * - GR-1
      - The draft gave the read enable 8 ps of margin at the 1.1 gate places, from a top share of 322 ps, but the 442 ps of 1.1 slack at the read gates allows the tile, the wire and the gate's setup at most 258 ps together, so the same places leave at least 351 ps at 909 ps.
      - serious
-     - The share had counted the capture at the mean, not at the early gate clock. Section 9.2 gives the bound, and the real reason for new gate places: the grade is placed and routed anew, so the tree must place the gates itself. The grade's read gates keep 405.3 ps (R14).
+     - The share had counted the capture at the mean, not at the early gate clock. Section 9.2 gives the bound, and the real reason for new gate places: the grade is placed and routed anew, so the tree must place the gates itself. The grade's read gates keep 405.4 ps (R15).
      - top `slack` of the grade's sign-off (clock gate checks); tile port budgets
      - closed
    * - GR-2
      - New gate places move the memory edges, which the draft did not give, so hold at the memory inputs and the read and row buffer data could lose what the draft scaled from 1.1.
      - minor
-     - Section 9.2 gives every memory's edge at SS and FF against the registers' mean in both releases. The latest edges come no later than in 1.1, hold at the memory inputs keeps 11.2 ps (row buffers) and 14.0 ps (tables) at FF, and the read data keep 368.5 ps (tables) and 151.1 ps (row buffers) (R14).
+     - Section 9.2 gives every memory's edge at SS and FF against the registers' mean in both releases. The latest edges come no later than in 1.1, hold at the memory inputs keeps 11.2 ps (row buffers) and 14.3 ps (tables) at FF, and the read data keep 369.8 ps (tables) and 141.1 ps (row buffers) (R15).
      - top `slack` (hold at FF, both modes) of the grade's sign-off; flat timing check
      - closed
    * - GR-3
      - The input split gives the top 540 ps against its measured 540 ps, 0 ps of margin, where the draft claimed at least 7 ps for each level.
      - minor
-     - The claim is corrected: the tile keeps 37 ps over its input share and the top none, because the top is timed by whole paths with the tile's views. The grade's top keeps 206.8 ps on the configuration inputs (R14).
+     - The claim is corrected: the tile keeps 37 ps over its input share and the top none, because the top is timed by whole paths with the tile's views. The grade's top keeps 200.1 ps on the configuration inputs (R15).
      - tile port budgets; top `slack` of the grade's sign-off
      - closed
    * - GR-4
      - The tile's `scan_out` had no budget row, yet it is the boundary path that misses by 28 ps at 909 ps with the 1.1 layout.
      - minor
-     - Section 9.1 gives the scan outputs' row: the tile keeps 279 ps (211 ps taken) and the top the 100 ps of wire that the 500 ps port delay leaves. The grade's top buffers the wire and keeps 19.8 ps (R14).
+     - Section 9.1 gives the scan outputs' row: the tile keeps 279 ps (211 ps taken) and the top the 100 ps of wire that the 500 ps port delay leaves. The grade's top buffers the wire and keeps 19.2 ps (R15).
      - tile port budgets; top `slack` of the grade's sign-off
      - closed
    * - GR-5
@@ -270,7 +270,7 @@ the fixes cite.
    * - GR-6
      - SLVT on a third of a path's cells recovers 44.3 ps, short of the 48 ps miss, and the expected share was not counted.
      - minor
-     - Section 9.6 gives the 36% of the worst path's cells needed at best and the measured shares: 1.9% in the tile and 6.9% at the top (R14).
+     - Section 9.6 gives the 36% of the worst path's cells needed at best and the measured shares: 1.9% in the tile and 6.8% at the top (R15).
      - own SLVT share check on the routed levels
      - closed
    * - GR-7
@@ -294,7 +294,7 @@ the fixes cite.
    * - GR-10
      - The enables of the top's root gates were not worked at 909 ps.
      - note
-     - Section 9.4 gives their slack in the grade: 498.7 to 570.0 ps (R14).
+     - Section 9.4 gives their slack in the grade: 498.6 to 571.6 ps (R15).
      - top `slack` of the grade's sign-off
      - closed
    * - GR-11

@@ -453,8 +453,9 @@ The grade is built from the RTL of release 1.1 into folders of its own, with
 its own constraints and settings, and both levels are placed and routed anew.
 The 1.0 and 1.1 flows stay as they are. Figures marked 1.1 come from the
 routed release 1.1 levels (the databases of run R13), and figures marked 1.2
-from the grade's first routed levels (run R14), both timed at SS in the
-functional mode with extracted wires unless another corner is named.
+from the grade's routed levels (run R15, the same layouts as the last of run
+R14), both timed at SS in the functional mode with extracted wires unless
+another corner is named.
 
 9.1 Tile port budgets
 ---------------------
@@ -494,7 +495,7 @@ port, whose 500 ps output delay (section 4 of the integration notes) stands in
 the functional mode too. The tile's 279 ps and the port's 500 ps leave the
 top 100 ps of wire from the tile's pin to the north edge, across the band.
 Release 1.1 took 62.6 ps less than the whole 970 ps and would miss by 28 ps at
-909 ps. The grade's top buffers the wire and keeps 19.8 ps, the top's worst
+909 ps. The grade's top buffers the wire and keeps 19.2 ps, the top's worst
 path.
 
 9.2 Memory clocks and the table round trip
@@ -518,12 +519,12 @@ registers, at SS and FF in both releases.
 =============================== ======================== ========================
 Item                            1.1                      1.2
 =============================== ======================== ========================
-row buffer clock pins, SS       465.9 to 515.4 ps        455.2 to 462.6 ps
-table clock pins, SS            250.9 to 473.8 ps        238.5 to 431.9 ps
-top registers' mean, SS         472.7 ps                 438.0 ps
-row buffer clock pins, FF       264.9 to 292.3 ps        267.1 to 272.9 ps
-table clock pins, FF            142.9 to 269.9 ps        139.0 to 241.1 ps
-top registers' mean, FF         270.0 ps                 251.6 ps
+row buffer clock pins, SS       465.9 to 515.4 ps        455.4 to 462.9 ps
+table clock pins, SS            250.9 to 473.8 ps        239.0 to 432.8 ps
+top registers' mean, SS         472.7 ps                 438.4 ps
+row buffer clock pins, FF       264.9 to 292.3 ps        267.4 to 273.0 ps
+table clock pins, FF            142.9 to 269.9 ps        139.4 to 241.8 ps
+top registers' mean, FF         270.0 ps                 251.9 ps
 =============================== ======================== ========================
 
 Against the registers' mean, the grade's latest memory edges come no later
@@ -531,7 +532,7 @@ than release 1.1's: at FF the row buffers' at 21 ps after it (1.1: 22 ps) and
 the tables' at 11 ps before it (1.1: level with it). The row buffers' edges
 lie closer together, so their earliest comes 16 ps after the mean instead of
 5 ps before, and hold at their inputs falls from 15.0 to 11.2 ps at FF, and at
-the tables' inputs from 15.8 to 14.0 ps. The tree found no late enough net
+the tables' inputs from 15.8 to 14.3 ps. The tree found no late enough net
 within reach of tables 0, 1, 4, 5 and 7, which it clocks 94 to 157 ps ahead
 of the aim, as the 1.0 tree did with tables 0, 3 and 4.
 
@@ -539,20 +540,20 @@ The read enable leaves the tile at its code register. In release 1.1 it had
 at least 442 ps of setup slack at the read gates, with gate clocks up to
 about 270 ps ahead of the mean, so the tile's share, the wire and the gate's
 setup together took at most 970 - 270 - 442 = 258 ps, and the same places
-would leave at least 351 ps at 909 ps. The grade's read gates keep 405.3 ps.
-The read data return through the nibble select register, with 368.5 ps, and
-the write port's inputs, from the decoder's table write registers, keep 175.4
-ps of setup and 14.0 ps of hold at FF.
+would leave at least 351 ps at 909 ps. The grade's read gates keep 405.4 ps.
+The read data return through the nibble select register, with 369.8 ps, and
+the write port's inputs, from the decoder's table write registers, keep 167.7
+ps of setup and 14.3 ps of hold at FF.
 
 9.3 Row buffers
 ---------------
 
 The row buffers' gates sit behind the feeder gate, and their read data enter
 the feeder's column registers. That path had 194.7 ps of setup slack in
-release 1.1, so about 104 ps at 909 ps with the same edges, and keeps 151.1
+release 1.1, so about 104 ps at 909 ps with the same edges, and keeps 141.1
 ps in the grade, whose row buffer edges come 17 to 25 ps after the
 registers' mean at SS instead of 7 ps before to 43 ps after it. The buffers' address
-and write data come from the decoder with 123.0 ps of setup and 11.2 ps of
+and write data come from the decoder with 121.1 ps of setup and 11.2 ps of
 hold at FF.
 
 9.4 Top ports and gate enables
@@ -560,13 +561,13 @@ hold at FF.
 
 The tap and result budgets stay in absolute time, so each of these paths
 loses the whole 91 ps. The taps had 130.4 ps of slack in release 1.1, so 39 ps
-at 909 ps, and keep 68.1 ps in the grade. The results had 112.7 ps, so 22 ps,
-and keep 133.9 ps. The reset input keeps its 500 ps input delay, and the
-decoder's use of the raw `rst_n` had 100.4 ps, so 9 ps, and keeps 51.9 ps.
+at 909 ps, and keep 58.7 ps in the grade. The results had 112.7 ps, so 22 ps,
+and keep 131.7 ps. The reset input keeps its 500 ps input delay, and the
+decoder's use of the raw `rst_n` had 100.4 ps, so 9 ps, and keeps 50.4 ps.
 The scan outputs are given in section 9.1. The enables of the top's three root
-gates come from the decoder's enable registers and keep 498.7 ps (result
-path), 526.0 ps (feeder) and 570.0 ps (statistics), and the row buffer gates'
-enable from the decoder's pixel valid register 404.8 ps. Shift mode runs at
+gates come from the decoder's enable registers and keep 498.6 ps (result
+path), 526.0 ps (feeder) and 571.6 ps (statistics), and the row buffer gates'
+enable from the decoder's pixel valid register 402.6 ps. Shift mode runs at
 100 MHz and is unchanged.
 
 9.5 Registers inside each level
@@ -589,7 +590,7 @@ smallest load and slew) and leak about six times as much (an INVx2 at SS).
 The worst miss above, 47.7 ps of an 885 ps path, is 5.4% of the path, which
 needs SLVT on at least 36% of that path's cells at the best ratio. Synthesis
 and repair choose SLVT by slack alone, where a path needs it. The grade takes
-1.9% SLVT in the tile and 6.9% at the top, against 1.3% and 3.9% in release
+1.9% SLVT in the tile and 6.8% at the top, against 1.3% and 3.9% in release
 1.1 and 25% allowed.
 
 9.7 Clock tree and hold

@@ -17,6 +17,24 @@ txc_tile,setup_slack_ns,0.049722
 txc_tile,synth_cells,17245
 txc_tile,timed_endpoints,15974
 txc_tile,wire_length_um,79888.2
+txc_tile_1100,bench_cycles,13614
+txc_tile_1100,bench_idle_end_ns,12476.6
+txc_tile_1100,bench_idle_start_ns,3376.56
+txc_tile_1100,bench_latency_cycles,17
+txc_tile_1100,bench_pixels_per_cycle,8
+txc_tile_1100,bench_turnaround_cycles,1366
+txc_tile_1100,cell_area_um2,2926.72
+txc_tile_1100,core_area_um2,4810.09
+txc_tile_1100,die_area_um2,5120.47
+txc_tile_1100,excepted_endpoints,0
+txc_tile_1100,exceptions,2
+txc_tile_1100,hold_slack_ns,0.006307
+txc_tile_1100,period_ns,0.909
+txc_tile_1100,power_mw,7.02049
+txc_tile_1100,setup_slack_ns,0.045745
+txc_tile_1100,synth_cells,17328
+txc_tile_1100,timed_endpoints,15974
+txc_tile_1100,wire_length_um,79340.4
 txc_top,bench_cycles,13614
 txc_top,bench_idle_end_ns,13710.5
 txc_top,bench_idle_start_ns,3710.5
@@ -53,3 +71,21 @@ txc_top-eco,setup_slack_ns,0.075065
 txc_top-eco,synth_cells,8500
 txc_top-eco,timed_endpoints,11438
 txc_top-eco,wire_length_um,362305
+txc_top_1100,bench_cycles,13614
+txc_top_1100,bench_idle_end_ns,12476.6
+txc_top_1100,bench_idle_start_ns,3376.56
+txc_top_1100,bench_latency_cycles,17
+txc_top_1100,bench_pixels_per_cycle,8
+txc_top_1100,bench_turnaround_cycles,1366
+txc_top_1100,cell_area_um2,2301.45
+txc_top_1100,core_area_um2,78550
+txc_top_1100,die_area_um2,79840.1
+txc_top_1100,excepted_endpoints,0
+txc_top_1100,exceptions,2
+txc_top_1100,hold_slack_ns,0.011516
+txc_top_1100,period_ns,0.909
+txc_top_1100,power_mw,130.257
+txc_top_1100,setup_slack_ns,0.045298
+txc_top_1100,synth_cells,8573
+txc_top_1100,timed_endpoints,11438
+txc_top_1100,wire_length_um,365575
