@@ -17,7 +17,8 @@ size and checksum of every file and the commit and run it came from. This
 document describes release 1.1, which adds a clock gate on every memory clock
 pin to the routed top of release 1.0. Its figures come from run R13 of the run
 table, `make signoff` and `make handoff RUN=R13` from a clean clone of the
-release commit, unless another run is named.
+release commit, unless another run is named. Section 6 gives what changes
+for the 1,100 MHz grade of release 1.2.
 
 The top is not signed off. Its sign-off is SIGNOFF OPEN on one item, the
 control draw of the mutant check (13 of 20 caught, 14 needed), a 'tool:' row
@@ -183,15 +184,57 @@ VDD, its whole 2.0% share, and 1.79% on VSS, both at the table memories
 from the same points (probe of run R13). A chip grid that feeds the straps
 less densely must allow for more.
 
-6. Open items
+6. The 1,100 MHz grade (release 1.2)
+====================================
+
+Release 1.2 is a second speed grade of the same block: the function of
+release 1.1 at 1,100 MHz, built anew at both levels from the 1.1 RTL. It has
+the outline, pins, pin order, supply straps and scan chains of release 1.1,
+so the chip can take either grade in the same place, and its hand-off check
+compares its abstracts pin for pin with those of release 1.1. `make
+signoff-1100` builds and signs it off, and `make handoff-1100 RUN=NAME`
+collects its files in build/handoff_1100 with the same contents as section 1.
+Its figures come from run R15, both targets from a clean clone of the
+release commit.
+
+The tile is signed off. The top's sign-off is SIGNOFF OPEN on the same
+mutant row as release 1.1's, a 'tool:' row for the same crash of the
+command's proof.
+
+The chip sees the changes below. Every other item of sections 1 to 5 holds
+as written, the 500 ps budgets of `rst_n`, `scan_in` and `scan_out`
+included.
+
+=============================== ======================= =======================
+Item                            1.1 (R13)               1.2 (R15)
+=============================== ======================= =======================
+functional clock                1.0 GHz                 1,100 MHz (909 ps)
+latency, throughput             17 cycles, 8 pixels     17 cycles, 8 pixels
+mean latency to the registers   441 ps (SS)             410 ps (SS)
+                                322 ps (TT)             300 ps (TT)
+                                254 ps (FF)             237 ps (FF)
+workload power, block           122.3 mW                130.3 mW
+idle, standard cells            7.00% of the workload   7.07% of the workload
+idle total, with memories       7.58% (estimate)        7.43% (estimate)
+static drop, top and tile       0.52% and 0.23%         0.59% and 0.23%
+SLVT share, top and tile        3.9% and 1.3%           6.8% and 1.9%
+=============================== ======================= =======================
+
+The grade's port budgets are those of section 3 in absolute time, so the
+chip's side of the taps and of the results keeps the same 400 ps and 450 ps
+at 909 ps as at 1.0 GHz, counted from the grade's own mean latency. The
+timing views are the grade's own and give its clock-to-output and setup
+times at each corner.
+
+7. Open items
 =============
 
 The block's open items are listed below.
 
 - The top's mutant check catches 13 of 20 mutants of its control draw, one
-  short of the bar, so the top is not signed off. The command's proof that
-  would judge the survivors crashes for memory on this top ('tool:' row,
-  runs R9, R11 and R12). The three survivors that the project's own RTL
+  short of the bar, so the top is not signed off, in release 1.1 and in the
+  grade alike. The command's proof that would judge the survivors crashes
+  for memory on this top ('tool:' rows, runs R9, R11, R12, R14 and R15). The three survivors that the project's own RTL
   check catches only reload window registers between windows, and four need
   longer runs or shorter resets than the bench has (runs/r9_closure.rst).
 - The memory clock gates are not checked edge by edge in the 16 edges after

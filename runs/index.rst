@@ -13,8 +13,10 @@ Every run that decided something has a record beside this table. Slack is at
 SS, 0.63 V, 100 C in the functional mode with 5% OCV and 30 ps setup
 uncertainty, hold at FF with 8 ps. Overflow and DRC are blank where the run
 did not reach global or detailed routing. Slack and area of R7 to R13 are the
-top's; the tile's are those of R5, which R7, R10 and R11 repeated. The runs are
-listed below.
+top's; the tile's are those of R5, which R7, R10 and R11 repeated. R14 and R15
+are the 1,100 MHz grade at 909 ps, whose rows give each level apart; R14's top
+row gives the flow's own report of its last layout, which R15 repeated, and
+R15's rows the sign-off's figures. The runs are listed below.
 
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
 Run   Level      Stage reached   WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Record
@@ -32,4 +34,8 @@ R10   both       release         +75.1      0          +10.2      0          0  
 R11   both       release repeat  +75.1      0          +10.2      0          0       2,245.0      r11_repeat.rst
 R12   txc_top    1.1 change      +75.1      0          +7.5       0          0       2,255.8      r12_eco.rst
 R13   both       release 1.1     +75.1      0          +7.5       0          0       2,255.8      r13_release.rst
+R14   txc_tile   1.2 sign-off    +45.7      0          +6.3       0          0       2,926.7      r14_grade.rst
+R14   txc_top    1.2 routing     +19.2      0          +11.2      0                  see record   r14_grade.rst
+R15   txc_tile   release 1.2     +45.7      0          +6.3       0          0       2,926.7      r15_release.rst
+R15   txc_top    release 1.2     +45.3      0          +11.5      0          0       2,301.5      r15_release.rst
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
