@@ -22,6 +22,11 @@ set_design_rules -same_polarity
 # constraints
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
+# Nets that a later change in metal taps keep their names and drivers.
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
+
 # build
 synthesize -stages $out_dir/stages
 report_results
