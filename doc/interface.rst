@@ -258,7 +258,7 @@ State       Entered
 =========== ========================================================================
 IDLE        after reset, and when the turnaround ends
 OPEN        when a `SWATH_START` is accepted
-DRAIN       when a `SWATH_END` is accepted, for `DRAIN` cycles
+DRAIN       when a `SWATH_END` is accepted, until the drain ends (below)
 BUSY        after DRAIN, until the last statistics word has left
 =========== ========================================================================
 
@@ -280,9 +280,9 @@ The state that judges a beat is the one in the cycle in which the beat is at
 the tap pins. A `SWATH_END` at the tap pins in cycle n sets DRAIN from cycle
 n+1 to cycle n+19 and BUSY from cycle n+20. BUSY lasts up to and including the
 cycle in which the statistics packet's last word is at the result pins, and a
-beat in the cycle after it sees IDLE. With DRAIN from cycle n+1 to cycle
-n+19, so a configuration or table packet is refused in cycles n+1 to n+19
-and accepted from cycle n+20 (`DRAIN` = `LATENCY` + 3). By then the last pixel
+beat in the cycle after it sees IDLE. A configuration or table packet is
+therefore refused in cycles n+1 to n+19 and accepted from cycle n+20
+(`DRAIN` = `LATENCY` + 3). By then the last pixel
 of the swath has read its table entry, its edges, and its mean and limit, and
 written its update, so no pixel ever sees a table or an edge that changed after
 it entered. A `SWATH_START` that arrives before the turnaround has ended is
