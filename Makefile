@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci probe-bumps grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
+.PHONY: FORCE ci probe-bumps release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
@@ -122,23 +122,24 @@ $(eval $(call tile_stage,pdn,scan_swap))
 $(eval $(call tile_stage,scan_swap,global_place))
 $(eval $(call tile_stage,global_place,scan_stitch))
 $(eval $(call tile_stage,scan_stitch,detail_place))
+TILE_PLACED := $(TILE_PLACE)/detail_place
 
-$(TILE_PLACE)/report.sha: $(TILE_PLACE)/detail_place.odb FORCE
+$(TILE_PLACE)/report.sha: $(TILE_PLACED).odb FORCE
 	$(call stamp,$< flow/report_timing.tcl $(STAGE_SCRIPTS),$(SS_LIBS))
 
 $(TILE)/report/summary.txt: $(TILE_PLACE)/report.sha
 	mkdir -p $(@D)
-	$(stage_env) STAGE=report IN_DB=$(TILE_PLACE)/detail_place.odb REPORT_DIR=$(@D) \
+	$(stage_env) STAGE=report IN_DB=$(TILE_PLACED).odb REPORT_DIR=$(@D) \
 	$(LAYOUT) flow/report_timing.tcl 2>&1 | tee $(TILE_PLACE)/report.log
 
 tile-place: $(TILE)/report/summary.txt
 
 # equivalence of the placed netlist, with scan_en held low
-$(TILE)/equivalence/inputs.sha: $(TILE_PLACE)/detail_place.odb $(TILE)/synth/txc_tile.v FORCE
-	$(call stamp,$(TILE_PLACE)/detail_place.v $(TILE)/synth/txc_tile.v $(TILE_RTL) tools/equivalence.tcl,$(SS_LIBS))
+$(TILE)/equivalence/inputs.sha: $(TILE_PLACED).odb $(TILE)/synth/txc_tile.v FORCE
+	$(call stamp,$(TILE_PLACED).v $(TILE)/synth/txc_tile.v $(TILE_RTL) tools/equivalence.tcl,$(SS_LIBS))
 
 $(TILE)/equivalence.pass: $(TILE)/equivalence/inputs.sha
-	EQ_TOP=txc_tile EQ_RTL="$(TILE_RTL)" EQ_LIBS="$(SS_LIBS)" EQ_NETLIST=$(TILE_PLACE)/detail_place.v \
+	EQ_TOP=txc_tile EQ_RTL="$(TILE_RTL)" EQ_LIBS="$(SS_LIBS)" EQ_NETLIST=$(TILE_PLACED).v \
 	EQ_STAGES=$(TILE)/synth/stages EQ_DIR=$(TILE)/equivalence/run EQ_CLOCK=clk EQ_SCAN_ENABLE=scan_en \
 	EQ_SCAN_OUTPUTS=scan_out EQ_IGNORED=TAPCELL_ASAP7_75t_L EQ_WALL=1200 \
 	$(EQUIVALENCE) 2>&1 | tee $(TILE)/equivalence.log
@@ -149,8 +150,8 @@ tile-equivalence: $(TILE)/equivalence.pass
 # sign-off of constraints and taps on the placed tile
 TILE_SIGNOFF := signoff/txc_tile.toml
 
-tile-early: $(TILE_PLACE)/detail_place.odb
-	signoff run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE_PLACE)/detail_place.def --out $(TILE)/signoff_early
+tile-early: $(TILE_PLACED).odb
+	signoff run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE_PLACED).def --out $(TILE)/signoff_early
 
 # ======================================================================
 # Tile clock tree and routing
@@ -176,8 +177,16 @@ $(1)/$(2).odb: $(1)/$(2).sha
 	$(7) STAGE=$(2) IN_DB=$(4) OUT_DB=$$@ REPORT_DIR=$(5)/$(2) \
 	$$(LAYOUT) flow/$(3).tcl 2>&1 | tee $(1)/$(2).log
 endef
-$(eval $(call route_stage,$(TILE_ROUTE),cts,cts,$(TILE_PLACE)/detail_place.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(cts_env)))
+$(eval $(call route_stage,$(TILE_ROUTE),cts,cts,$(TILE_PLACED).odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(cts_env)))
+
+# With SPARES=1 a spare stage follows the tree, and repair reads its
+# database (plan section 10.2).
+ifeq ($(SPARES),1)
+$(eval $(call route_stage,$(TILE_ROUTE),spares,spares,$(TILE_ROUTE)/cts.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
+$(eval $(call route_stage,$(TILE_ROUTE),repair,repair,$(TILE_ROUTE)/spares.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
+else
 $(eval $(call route_stage,$(TILE_ROUTE),repair,repair,$(TILE_ROUTE)/cts.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
+endif
 $(eval $(call route_stage,$(TILE_ROUTE),global_route,global_route,$(TILE_ROUTE)/repair.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
 $(eval $(call route_stage,$(TILE_ROUTE),detail_route,detail_route,$(TILE_ROUTE)/global_route.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
 $(eval $(call route_stage,$(TILE_ROUTE),fill,fill,$(TILE_ROUTE)/detail_route.odb,$(TILE)/report,$$(ROUTE_SCRIPTS),$$(route_env)))
@@ -279,14 +288,17 @@ TOP_LEFS     := $(KIT_LEFS) $(MACRO_LEFS) $(TILE_VIEWS)/txc_tile.lef
 
 top-synth: $(TOP)/synth/txc_top.v
 
+# nets that synthesis keeps by name, for a later change in metal
+TOP_KEEP_NETS :=
+
 $(TOP)/synth/inputs.sha: $(TILE_VIEWS)/txc_tile_SS.lib $(TOP_SOURCE_DEPS) FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE) $(TOP_KEEP_NETS))
 
 $(TOP)/synth/txc_top.v: $(TOP)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	SYNTH_TOP=txc_top SYNTH_OUT_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_HELPER_DIR=$(SDC_HELPER) \
-	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+	SYNTH_KEEP_NETS="$(TOP_KEEP_NETS)" $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 
 # layout stages, each from the database of the one before
 TOP_PLACE := $(TOP)/place
@@ -315,27 +327,28 @@ $(eval $(call top_stage,pdn,scan_swap,top_scan_swap))
 $(eval $(call top_stage,scan_swap,global_place,top_place))
 $(eval $(call top_stage,global_place,scan_stitch,top_scan_stitch))
 $(eval $(call top_stage,scan_stitch,detail_place,detail_place))
+TOP_PLACED := $(TOP_PLACE)/detail_place
 
 # Setup is reported at SS and hold at FF, each corner in a session of
 # its own with the tile's view of that corner.
-$(TOP_PLACE)/report.sha: $(TOP_PLACE)/detail_place.odb $(TILE_VIEWS)/txc_tile_FF.lib FORCE
+$(TOP_PLACE)/report.sha: $(TOP_PLACED).odb $(TILE_VIEWS)/txc_tile_FF.lib FORCE
 	$(call stamp,$< $(TILE_VIEWS)/txc_tile_FF.lib flow/top_report.tcl $(TOP_STAGE_SCRIPTS),$(TOP_LIBS))
 
 $(TOP)/report/summary_SS.txt: $(TOP_PLACE)/report.sha
 	mkdir -p $(@D)
-	$(top_env) STAGE=report_SS CORNER=SS IN_DB=$(TOP_PLACE)/detail_place.odb REPORT_DIR=$(@D) \
+	$(top_env) STAGE=report_SS CORNER=SS IN_DB=$(TOP_PLACED).odb REPORT_DIR=$(@D) \
 	$(LAYOUT) flow/top_report.tcl 2>&1 | tee $(TOP_PLACE)/report_SS.log
 
 $(TOP)/report/summary_FF.txt: $(TOP_PLACE)/report.sha
 	mkdir -p $(@D)
 	$(top_env) STAGE=report_FF CORNER=FF LIB_FILES="$(call corner_libs,FF) $(MACRO_LIBS) $(TILE_VIEWS)/txc_tile_FF.lib" \
-	IN_DB=$(TOP_PLACE)/detail_place.odb REPORT_DIR=$(@D) \
+	IN_DB=$(TOP_PLACED).odb REPORT_DIR=$(@D) \
 	$(LAYOUT) flow/top_report.tcl 2>&1 | tee $(TOP_PLACE)/report_FF.log
 
 top-place: $(TOP)/report/summary_SS.txt $(TOP)/report/summary_FF.txt
 
-$(TOP)/top_place.png: $(TOP_PLACE)/detail_place.odb flow/picture.tcl
-	LEF_FILES="$(TOP_LEFS)" DEF=$(TOP_PLACE)/detail_place.def PICTURE=$@ \
+$(TOP)/top_place.png: $(TOP_PLACED).odb flow/picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$(TOP_PLACED).def PICTURE=$@ \
 	$(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(TOP_PLACE)/picture.log
 
 top-picture: $(TOP)/top_place.png
@@ -352,9 +365,16 @@ top_cts_env   = $(top_base) SDC=$(TOP_SDC) LIB_FILES="$(TOP_LIBS)" LOG_DIR=$(TOP
 top_route_env = $(top_cts_env) CLOCK_TREE_BUILT=1
 TOP_ROUTE_SCRIPTS := $(TOP_STAGE_SCRIPTS) tools/layout_hooks.tcl $(TILE_VIEWS)/txc_tile_FF.lib
 
-$(eval $(call route_stage,$(TOP_ROUTE),cts,cts,$(TOP_PLACE)/detail_place.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_cts_env)))
+$(eval $(call route_stage,$(TOP_ROUTE),cts,cts,$(TOP_PLACED).odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_cts_env)))
+# At the top the spare stage follows repair, which moves port repeaters
+# far across the band.
 $(eval $(call route_stage,$(TOP_ROUTE),repair,repair,$(TOP_ROUTE)/cts.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
+ifeq ($(SPARES),1)
+$(eval $(call route_stage,$(TOP_ROUTE),spares,spares,$(TOP_ROUTE)/repair.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
+$(eval $(call route_stage,$(TOP_ROUTE),global_route,global_route,$(TOP_ROUTE)/spares.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
+else
 $(eval $(call route_stage,$(TOP_ROUTE),global_route,global_route,$(TOP_ROUTE)/repair.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
+endif
 $(eval $(call route_stage,$(TOP_ROUTE),detail_route,detail_route,$(TOP_ROUTE)/global_route.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
 $(eval $(call route_stage,$(TOP_ROUTE),fill,fill,$(TOP_ROUTE)/detail_route.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
 
@@ -410,6 +430,16 @@ else ifeq ($(notdir $(CHECK_TOP)),top_1100)
 CHECK_SOURCES     := $(BUILD)/eco
 CHECK_SOURCE_DEPS := $(BUILD)/eco/patched
 CHECK_CONFIG      := signoff/txc_top_1100.toml
+IDLE_TOTAL_LIMIT  := 15
+else ifeq ($(notdir $(CHECK_TOP)),top_1100_spares)
+CHECK_SOURCES     := $(BUILD)/eco
+CHECK_SOURCE_DEPS := $(BUILD)/eco/patched
+CHECK_CONFIG      := signoff/txc_top_1100_spares.toml
+IDLE_TOTAL_LIMIT  := 15
+else ifeq ($(notdir $(CHECK_TOP)),top_1100_metal)
+CHECK_SOURCES     := $(BUILD)/eco_1.3
+CHECK_SOURCE_DEPS := $(BUILD)/eco_1.3/patched
+CHECK_CONFIG      := signoff/txc_top_1100_metal.toml
 IDLE_TOTAL_LIMIT  := 15
 else
 CHECK_SOURCES     := .
@@ -596,8 +626,8 @@ TOP_SIGNOFF := signoff/txc_top.toml
 top-synth-early: $(TOP)/synth/txc_top.v $(TILE_VIEW_FILES)
 	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $< --out $(TOP)/signoff_early_synth
 
-top-early: $(TOP_PLACE)/detail_place.odb $(TILE_VIEW_FILES)
-	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP_PLACE)/detail_place.def --out $(TOP)/signoff_early
+top-early: $(TOP_PLACED).odb $(TILE_VIEW_FILES)
+	signoff run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP_PLACED).def --out $(TOP)/signoff_early
 
 # ======================================================================
 # Own checks
@@ -605,24 +635,24 @@ top-early: $(TOP_PLACE)/detail_place.odb $(TILE_VIEW_FILES)
 
 CHECK_SETTINGS ?= $(TILE_SETTINGS)
 
-TILE_PLACE_CHECK_DEF ?= $(TILE_PLACE)/detail_place.def
+TILE_PLACE_CHECK_DEF ?= $(TILE_PLACED).def
 
-check-floorplan: $(TILE_PLACE)/detail_place.odb
+check-floorplan: $(TILE_PLACED).odb
 	LEVEL=txc_tile SETTINGS=$(CHECK_SETTINGS) LIMITS=$(TILE_LIMITS) DEF=$(TILE_PLACE_CHECK_DEF) \
 	LEF_FILES="$(KIT_LEFS)" openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
-check-vt: $(TILE)/synth/txc_tile.v $(TILE_PLACE)/detail_place.odb
-	tclsh scripts/vt_share.tcl 25 $(TILE)/synth/txc_tile.v $(TILE_PLACE)/detail_place.v
+check-vt: $(TILE)/synth/txc_tile.v $(TILE_PLACED).odb
+	tclsh scripts/vt_share.tcl 25 $(TILE)/synth/txc_tile.v $(TILE_PLACED).v
 
 TOP_CHECK_SETTINGS ?= $(TOP_SETTINGS)
-TOP_CHECK_DEF      ?= $(TOP_PLACE)/detail_place.def
+TOP_CHECK_DEF      ?= $(TOP_PLACED).def
 
-check-floorplan-top: $(TOP_PLACE)/detail_place.odb
+check-floorplan-top: $(TOP_PLACED).odb
 	LEVEL=txc_top SETTINGS=$(TOP_CHECK_SETTINGS) LIMITS=$(TOP_LIMITS) DEF=$(TOP_CHECK_DEF) \
 	LEF_FILES="$(TOP_LEFS)" openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 # CI holds the synthesized top alone, since it places only the tile.
-TOP_VT_NETLISTS ?= $(TOP)/synth/txc_top.v $(TOP_PLACE)/detail_place.v
+TOP_VT_NETLISTS ?= $(TOP)/synth/txc_top.v $(TOP_PLACED).v
 
 check-vt-top: $(TOP_VT_NETLISTS)
 	tclsh scripts/vt_share.tcl 25 $(TOP_VT_NETLISTS)
@@ -678,18 +708,19 @@ check-load-enables: $(CHECK_SOURCE_DEPS)
 # idle against workload standard-cell power on the routed netlists
 ACTIVITY   := $(CHECK_BUILD)/activity
 SIMULATE   := tools/simulate.sh
+CHECK_BENCH = $(if $(filter top_1100_metal,$(notdir $(CHECK_TOP))),$(ECO13)/tb/txc_model.sv $(ECO13)/tb/txc_tb.sv,tb/txc_model.sv tb/txc_tb.sv)
 bench_gate = SIM_TOP=txc_tb SIM_GATE=1 SIM_SECONDS=3600 \
-             SIM_FILES="rtl/txc_pkg.sv $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v tb/txc_model.sv tb/txc_tb.sv" \
+             SIM_FILES="rtl/txc_pkg.sv $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v $(CHECK_BENCH)" \
              SIM_LIBRARIES="$$(cat $(ACTIVITY)/cells.txt) models/fakeram_256x64.v models/fakeregfile_64x64.v"
 
 $(ACTIVITY)/cells.txt:
 	mkdir -p $(@D)
 	scripts/cell_models.sh $(@D)/cells > $@
 
-$(ACTIVITY)/workload.saif: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
+$(ACTIVITY)/workload.saif: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def $(CHECK_BENCH) $(ACTIVITY)/cells.txt $(CHECK_SOURCE_DEPS)
 	$(bench_gate) SIM_LOG=$(ACTIVITY)/workload.log SIM_SAIF=$@ SIM_PLUSARGS="+test=workload +period_ns=$(CLOCK_PERIOD_NS)" $(SIMULATE)
 
-$(ACTIVITY)/idle.vcd: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def tb/txc_tb.sv tb/txc_model.sv $(ACTIVITY)/cells.txt
+$(ACTIVITY)/idle.vcd: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def $(CHECK_BENCH) $(ACTIVITY)/cells.txt $(CHECK_SOURCE_DEPS)
 	$(bench_gate) SIM_LOG=$(ACTIVITY)/idle.log SIM_VCD=$@ SIM_PLUSARGS="+test=idle +period_ns=$(CLOCK_PERIOD_NS)" $(SIMULATE)
 
 check-idle-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.vcd
@@ -789,6 +820,142 @@ handoff-1100:
 	$(MAKE) grade-handoff HANDOFF_REFERENCE="$(TILE_VIEWS)/txc_tile.lef $(TOP_VIEWS)/txc_top.lef"
 
 # ======================================================================
+# Release 1.3: spare cells in the grade, and a metal-only change
+# ======================================================================
+
+# The change of release 1.3 (plan section 10) is a patch in eco/1.3,
+# applied after the 1.1 patches to a copy under build/eco_1.3 that also
+# holds the interface specification. rtl/, tb/, doc/ and the 1.1 copies
+# stay as they are.
+ECO13         := $(BUILD)/eco_1.3
+ECO13_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
+TOP_ECO13_RTL := $(patsubst rtl/%,$(ECO13)/rtl/%,$(TOP_RTL))
+
+$(ECO13)/sources.sha: $(ECO)/patched FORCE
+	$(call stamp,$(ECO)/sources.sha doc/interface.rst $(ECO13_PATCHES),)
+
+$(ECO13)/patched: $(ECO13)/sources.sha
+	rm -rf $(ECO13)/rtl $(ECO13)/tests $(ECO13)/tb $(ECO13)/models $(ECO13)/doc
+	cp -r $(ECO)/rtl $(ECO)/tests $(ECO)/tb $(ECO)/models $(ECO13)/
+	mkdir -p $(ECO13)/doc && cp doc/interface.rst $(ECO13)/doc/
+	for patch in $(ECO13_PATCHES); do patch -d $(ECO13) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco-1.3-sources: $(ECO13)/patched
+
+# The base of release 1.3 is the grade with spare cells at both levels,
+# built into folders of its own: spares-TARGET runs any target for it.
+# A spare stage after the scan stitch places them (plan section 10.2).
+SPARES_TILE := $(BUILD)/tile_1100_spares
+SPARES_TOP  := $(BUILD)/top_1100_spares
+SPARES_VARS  = $(GRADE_VARS) TILE=$(SPARES_TILE) TILE_SETTINGS=flow/txc_tile_1100_spares_settings.tcl \
+               TILE_SIGNOFF=signoff/txc_tile_1100_spares.toml \
+               TOP=$(SPARES_TOP) TOP_SETTINGS=flow/txc_top_1100_spares_settings.tcl \
+               TOP_SIGNOFF=signoff/txc_top_1100_spares.toml CHECK_TOP=$(SPARES_TOP) \
+               HANDOFF=$(BUILD)/handoff_1.3 SPARES=1 TOP_KEEP_NETS=status_sent
+
+spares-%: FORCE
+	$(MAKE) $* $(SPARES_VARS)
+
+# Spare cells of both levels by kind, tied and unloaded, and within the
+# plan's distance of every cell (plan section 10.2). On the changed top,
+# the spares that the change took are exempt from the tie and load rules.
+SPARE_MAP_REPORT = $(METAL)/report/change/mapping.txt
+SPARES_USED = $(if $(filter top_1100_metal,$(notdir $(CHECK_TOP))),--used $$(awk 'NR > 1 {print $$3}' $(SPARE_MAP_REPORT)))
+
+spare-check: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def
+	mkdir -p $(CHECK_BUILD)/spares
+	python3 scripts/check_spares.py --settings $(TILE_SETTINGS) --def $(TILE_FINAL)/txc_tile.def \
+	  --report $(CHECK_BUILD)/spares/txc_tile.txt
+	python3 scripts/check_spares.py --settings $(TOP_SETTINGS) --def $(CHECK_TOP_FINAL)/txc_top.def $(SPARES_USED) \
+	  --report $(CHECK_BUILD)/spares/txc_top.txt
+
+# own checks and hand-off of the changed top: metal-TARGET
+metal-%: FORCE
+	$(MAKE) $* $(SPARES_VARS) CHECK_TOP=$(BUILD)/top_1100_metal
+
+# The change of release 1.3 on the routed spare top, in metal alone: a
+# stage maps the gates of eco/1.3 onto spare cells and routes the nets
+# that it touches (plan section 10.3). Its sign-off compares the result
+# with the patched RTL resynthesized, so these rules run as spares-TARGET.
+METAL       := $(BUILD)/top_1100_metal
+METAL_ROUTE := $(METAL)/route
+METAL_FINAL := $(METAL)/final
+METAL_MAP   := eco/1.3/status_state_map.tcl
+
+$(METAL)/synth/inputs.sha: $(ECO13)/patched $(TILE_VIEWS)/txc_tile_SS.lib FORCE
+	$(call stamp,$(TOP_ECO13_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE))
+
+$(METAL)/synth/txc_top.v: $(METAL)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	SYNTH_TOP=txc_top SYNTH_OUT_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_ECO13_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_HELPER_DIR=$(SDC_HELPER) \
+	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+
+$(METAL_ROUTE)/inputs.sha: $(TOP_ROUTE)/fill.odb FORCE
+	$(call stamp,$(TOP_ROUTE)/fill.odb $(METAL_MAP) flow/metal_eco.tcl $(TOP_STAGE_SCRIPTS),$(TOP_LIBS))
+
+$(METAL_ROUTE)/fill.odb: $(METAL_ROUTE)/inputs.sha
+	mkdir -p $(METAL)/report/change $(METAL_FINAL)
+	$(top_route_env) LOG_DIR=$(METAL_ROUTE) FINAL_DEF=$(METAL_FINAL)/txc_top.def STAGE=metal_eco \
+	IN_DB=$(TOP_ROUTE)/fill.odb ECO_MAP=$(METAL_MAP) OUT_DB=$@ REPORT_DIR=$(METAL)/report/change \
+	$(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(METAL_ROUTE)/metal_eco.log
+
+$(METAL_FINAL)/txc_top.def $(METAL_FINAL)/txc_top.v: $(METAL_ROUTE)/fill.odb ;
+
+$(METAL_FINAL)/txc_top.spef: $(METAL_ROUTE)/fill.odb flow/extract.tcl $(TOP_STAGE_SCRIPTS)
+	$(top_route_env) LOG_DIR=$(METAL_ROUTE) STAGE=extract IN_DB=$< OUT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(METAL_ROUTE)/extract.log
+
+$(METAL)/report/final/summary_%.txt: $(METAL_FINAL)/txc_top.spef flow/final_report.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEW_FILES)
+	mkdir -p $(@D)
+	$(top_base) LOG_DIR=$(@D) STAGE=report_$* CLOCK_TREE_BUILT=1 IN_DB=$(METAL_ROUTE)/fill.odb SPEF=$< \
+	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call top_corner_libs,$(call corner_of,$*))" \
+	SDC=$(call top_mode_sdc,$(call mode_of,$*)) REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
+
+$(METAL_FINAL)/txc_top.gds: $(METAL_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.gds flow/gds_merge.py
+	$(call gds_merge,$<,$(TOP_LEFS),$(KIT_GDS) $(TILE_FINAL)/txc_tile.gds,txc_top,$@) 2>&1 | tee $(METAL_FINAL)/gds_merge.log
+
+$(METAL)/txc_top.png: $(METAL_FINAL)/txc_top.def flow/picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(METAL_FINAL)/picture.log
+
+change-synth: $(METAL)/synth/txc_top.v
+change-route: $(METAL_ROUTE)/fill.odb
+change-final: $(METAL)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(METAL)/report/final/summary_$(run).txt) \
+             $(METAL_FINAL)/txc_top.gds $(METAL)/synth/txc_top.v
+
+# The base levels to GDS, with the release 1.1 levels, whose routed
+# layouts are the bases' [frozen] starts, then the change; the sign-off
+# of both base levels and of the change, one at a time; every own check
+# on the base levels and on the changed top. Every level and check runs
+# even when one fails, and the target fails at the end if any did.
+RELEASE_13_FAILED := $(BUILD)/signoff_1.3.failed
+CHANGE_CHECKS     := check-floorplan-routed check-vt-routed check-reset check-scan check-flat-timing \
+                     check-load-enables check-idle-power check-macro-clocks spare-check
+
+release-1.3-levels:
+	$(MAKE) spares-tile-final spares-tile-views
+	$(MAKE) spares-top-final
+	$(MAKE) spares-change-final
+
+signoff-1.3:
+	$(MAKE) -j2 release-1.1-levels release-1.3-levels
+	rm -f $(RELEASE_13_FAILED)
+	for config in txc_tile_1100_spares txc_top_1100_spares txc_top_1100_metal; do \
+	  signoff run -j $(THREADS) signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$config" >> $(RELEASE_13_FAILED); \
+	done
+	$(MAKE) -k $(addprefix spares-,$(SIGNOFF_CHECKS) spare-check) || echo "own checks of the base" >> $(RELEASE_13_FAILED)
+	$(MAKE) -k $(addprefix metal-,$(CHANGE_CHECKS)) || echo "own checks of the change" >> $(RELEASE_13_FAILED)
+	@if [ -s $(RELEASE_13_FAILED) ]; then echo "failed:"; cat $(RELEASE_13_FAILED); exit 1; fi
+
+# The hand-off of release 1.3 is the changed top over the spare tile,
+# whose abstracts must match release 1.2's.
+handoff-1.3:
+	$(MAKE) grade-tile-views grade-top-views
+	$(MAKE) metal-handoff \
+	  HANDOFF_REFERENCE="$(GRADE_TILE)/views/txc_tile.lef $(GRADE_TOP)/views/txc_top.lef"
+
+# ======================================================================
 # Bump probe
 # ======================================================================
 
@@ -840,3 +1007,6 @@ test:
 	signoff run signoff/txc_top_1100.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top_1100
 	$(MAKE) grade-tile-place
 	$(MAKE) grade-tile-early
+	$(MAKE) eco-1.3-sources
+	signoff run signoff/txc_top_1100_metal.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top_1100_metal
+	tests/cases/check_spares_cases.sh

@@ -284,8 +284,11 @@ if {[llength $detached]} {
 
   # clock pins by memory
   set memories {}
+  # A lag buffer at a gate's output leaves the gate on a net of its own,
+  # so each memory's tree is found again from the net it was taken from.
   foreach entry $detached {
     lassign $entry iterm root_name memory gated
+    set root_name [[tree_root [$block findNet $root_name]] getName]
     dict lappend memories $memory [list $iterm $root_name $gated]
   }
 

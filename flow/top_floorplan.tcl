@@ -195,4 +195,20 @@ foreach bterm [$block getBTerms] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# ======================================================================
+# Kept nets
+# ======================================================================
+
+# Nets that a later change in metal taps keep their names: repair may
+# neither buffer nor remap them.
+if {[info exists keep_nets]} {
+  foreach name $keep_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to keep"
+    }
+    $net setDoNotTouch 1
+  }
+}
+
 write_db $::env(OUT_DB)

@@ -21,6 +21,13 @@ OUTPUT_PINS = frozenset(
      "Q", "QN0", "QN1", "QN2", "QN3"))
 CLOCK_PIN = "CLK"
 
+# A spare flop sits in a scan chain: its scan input and enable come from
+# the chain, and its output feeds the next scan input, maybe through the
+# hold buffers of the shift path.
+SCAN_PINS = frozenset(("SI", "SE"))
+SCAN_LOAD_PIN = "SI"
+BUFFER_PREFIXES = ("BUF", "HB")
+
 STANDARD_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 EXCLUDED_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 TIE_PREFIXES = ("TIELO", "TIEHI")
@@ -506,11 +513,25 @@ def drivers_of(design, net):
     return ports, drivers
 
 
+def is_flop(spare):
+    return function_of(spare.master).startswith("SDF")
+
+
 def check_input(design, spare, pin, net):
     where = "%s/%s" % (spare.name, pin)
     if net is None:
         return ["input: %s is not connected" % where]
     ports, drivers = drivers_of(design, net)
+    if pin in SCAN_PINS and is_flop(spare):
+        ties = ["%s/%s" % (instance, name) for instance, name, master
+                in drivers if master and is_tie(master)]
+        if ties:
+            return ["scan: %s is on tie net %s, outside every chain"
+                    % (where, net)]
+        if not ports and not drivers:
+            return ["scan: %s is on net %s, which has no driver"
+                    % (where, net)]
+        return []
     if pin == CLOCK_PIN:
         ties = ["%s/%s" % (instance, name) for instance, name, master
                 in drivers if master and is_tie(master)]
@@ -544,7 +565,28 @@ def check_input(design, spare, pin, net):
     return failures
 
 
+def chain_load(design, instance, name):
+    if instance == "PIN":
+        return False
+    master = design.masters.get(instance) or ""
+    return name == SCAN_LOAD_PIN or (master.startswith(BUFFER_PREFIXES)
+                                     and name == "A")
+
+
 def check_output(design, spare, pin, net):
+    if is_flop(spare):
+        if net is None:
+            return ["scan: %s/%s feeds no scan input" % (spare.name, pin)]
+        pins = [(instance, name) for instance, name in design.nets[net]
+                if (instance, name) != (spare.name, pin)]
+        others = ["%s/%s" % (instance, name) if instance != "PIN"
+                  else "port %s" % name
+                  for instance, name in pins
+                  if not chain_load(design, instance, name)]
+        if others or not pins:
+            return ["output: %s/%s on net %s feeds more than its chain: %s"
+                    % (spare.name, pin, net, listing(others) or "nothing")]
+        return []
     if net is None:
         return []
     others = ["%s/%s" % (instance, name) if instance != "PIN"
@@ -579,6 +621,8 @@ def check_base(design, used, report):
             inputs = set(known)
         inputs |= {pin for pin in pins_seen[name] if pin not in OUTPUT_PINS}
         outputs = {pin for pin in pins_seen[name] if pin in OUTPUT_PINS}
+        if is_flop(spare):
+            outputs.add("QN")
         for pin in sorted(inputs):
             net = design.pins.get((name, pin))
             failures += check_input(design, spare, pin, net)
@@ -586,11 +630,11 @@ def check_base(design, used, report):
                 clocks[net] += 1
         for pin in sorted(outputs):
             failures += check_output(design, spare, pin,
-                                     design.pins[(name, pin)])
+                                     design.pins.get((name, pin)))
         checked += 1
 
-    report.append("Unused spares: %d checked for tied inputs, clock and "
-                  "free outputs" % checked)
+    report.append("Unused spares: %d checked for tied inputs, clock, chain "
+                  "and free outputs" % checked)
     if clocks:
         report.append("  clock pins on %s" % listing(
             "%s (%d)" % (net, count) for net, count in sorted(clocks.items())))
@@ -739,7 +783,14 @@ def run(arguments, report):
     report.append("")
     failures = check_count(design, kinds, tie_master, used, report)
     failures += check_base(design, used, report)
-    failures += check_distance(design, kinds, used, distance, report)
+    # After a change the distance rule is the base's: what the change took
+    # is reported, not judged.
+    spread = check_distance(design, kinds, used, distance, report)
+    if used:
+        for line in spread:
+            report.append("note: after the change, " + line)
+    else:
+        failures += spread
     for failure in failures:
         report.append("FAIL " + failure)
     return not failures

@@ -52,6 +52,8 @@ run_case floating 1 "FAIL input: spare_0_0_ao22_0/B2 is not connected" \
     --settings "$settings" --def "$cases/spares_floating.def"
 run_case clock_tied 1 "FAIL clock: spare_1_0_flop_0/CLK is on tie net" \
     --settings "$settings" --def "$cases/spares_clock_tied.def"
+run_case unchained 1 "FAIL scan: spare_1_0_flop_0/SI is on tie net" \
+    --settings "$settings" --def "$cases/spares_unchained.def"
 run_case loaded 1 "FAIL output: spare_1_0_inv_1/Y on net n_spare_inv has other pins: u_out_reg/SI" \
     --settings "$settings" --def "$cases/spares_loaded.def"
 run_case far 1 "FAIL distance: 1 of 8 cells are farther than 16.000 um from an unused inv spare, worst 16.470 um at u_far" \
@@ -62,7 +64,7 @@ run_case wrong_master 1 "FAIL master: spare_0_0_nor2_0 is NOR2xp33_ASAP7_75t_L, 
     --settings "$settings" --def "$cases/spares_wrong_master.def"
 run_case short 1 "FAIL count: oai21 found 1, expected 2" \
     --settings "$settings" --def "$cases/spares_short.def"
-run_case used_far 1 "FAIL distance: 4 of 7 cells are farther than 16.000 um from an unused flop spare, worst 35.154 um at u_in_reg" \
+run_case used_spread 0 "note: after the change, distance: 4 of 7 cells are farther than 16.000 um from an unused flop spare" \
     --settings "$settings" --def "$cases/spares_good.def" \
     --used spare_0_0_flop_0
 

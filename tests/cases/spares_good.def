@@ -88,17 +88,19 @@ PINS 5 ;
         + LAYER M4 ( -12 -12 ) ( 12 12 )
         + PLACED ( 4320 0 ) N ;
 END PINS
-NETS 31 ;
+NETS 33 ;
     - clk ( PIN clk ) ( u_clkbuf A ) + USE CLOCK ;
     - clknet_0 ( u_clkbuf Y ) ( u_in_reg CLK ) ( u_out_reg CLK ) ( spare_0_0_flop_0 CLK ) ( spare_1_0_flop_0 CLK )
       + USE CLOCK ;
-    - n_in ( u_in_reg QN ) ( u_inv A ) ( u_xor B ) ( u_out_reg SI ) + USE SIGNAL ;
+    - n_in ( u_in_reg QN ) ( u_inv A ) ( u_xor B ) ( spare_0_0_flop_0 SI ) + USE SIGNAL ;
+    - n_chain_0 ( spare_0_0_flop_0 QN ) ( spare_1_0_flop_0 SI ) + USE SIGNAL ;
+    - n_chain_1 ( spare_1_0_flop_0 QN ) ( u_out_reg SI ) + USE SIGNAL ;
     - n_inv ( u_inv Y ) ( u_nand A ) + USE SIGNAL ;
     - n_nand ( u_nand Y ) ( u_xor A ) + USE SIGNAL ;
     - n_tie ( u_tie L ) ( u_nand B ) + USE SIGNAL ;
     - n_xor ( u_xor Y ) ( u_out_reg D ) + USE SIGNAL ;
     - result ( u_out_reg QN ) ( PIN result ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_in_reg SE ) ( u_out_reg SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_in_reg SE ) ( u_out_reg SE ) ( spare_0_0_flop_0 SE ) ( spare_1_0_flop_0 SE ) + USE SIGNAL ;
     - scan_in ( PIN scan_in ) ( u_in_reg SI ) + USE SIGNAL ;
     - tap_in ( PIN tap_in ) ( u_in_reg D ) + USE SIGNAL ;
     - spare_0_0_inv_0_tie_net ( spare_0_0_inv_0_tie L ) ( spare_0_0_inv_0 A ) + USE SIGNAL ;
@@ -111,7 +113,7 @@ NETS 31 ;
     - spare_0_0_ao22_0_tie_net ( spare_0_0_ao22_0_tie L ) ( spare_0_0_ao22_0 A1 ) ( spare_0_0_ao22_0 A2 ) ( spare_0_0_ao22_0 B1 ) ( spare_0_0_ao22_0 B2 )
       + USE SIGNAL ;
     - spare_0_0_xor2_0_tie_net ( spare_0_0_xor2_0_tie L ) ( spare_0_0_xor2_0 A ) ( spare_0_0_xor2_0 B ) + USE SIGNAL ;
-    - spare_0_0_flop_0_tie_net ( spare_0_0_flop_0_tie L ) ( spare_0_0_flop_0 D ) ( spare_0_0_flop_0 SE ) ( spare_0_0_flop_0 SI ) + USE SIGNAL ;
+    - spare_0_0_flop_0_tie_net ( spare_0_0_flop_0_tie L ) ( spare_0_0_flop_0 D ) + USE SIGNAL ;
     - spare_1_0_inv_0_tie_net ( spare_1_0_inv_0_tie L ) ( spare_1_0_inv_0 A ) + USE SIGNAL ;
     - spare_1_0_inv_1_tie_net ( spare_1_0_inv_1_tie L ) ( spare_1_0_inv_1 A ) + USE SIGNAL ;
     - spare_1_0_buf_0_tie_net ( spare_1_0_buf_0_tie L ) ( spare_1_0_buf_0 A ) + USE SIGNAL ;
@@ -122,6 +124,6 @@ NETS 31 ;
     - spare_1_0_ao22_0_tie_net ( spare_1_0_ao22_0_tie L ) ( spare_1_0_ao22_0 A1 ) ( spare_1_0_ao22_0 A2 ) ( spare_1_0_ao22_0 B1 ) ( spare_1_0_ao22_0 B2 )
       + USE SIGNAL ;
     - spare_1_0_xor2_0_tie_net ( spare_1_0_xor2_0_tie L ) ( spare_1_0_xor2_0 A ) ( spare_1_0_xor2_0 B ) + USE SIGNAL ;
-    - spare_1_0_flop_0_tie_net ( spare_1_0_flop_0_tie L ) ( spare_1_0_flop_0 D ) ( spare_1_0_flop_0 SE ) ( spare_1_0_flop_0 SI ) + USE SIGNAL ;
+    - spare_1_0_flop_0_tie_net ( spare_1_0_flop_0_tie L ) ( spare_1_0_flop_0 D ) + USE SIGNAL ;
 END NETS
 END DESIGN
