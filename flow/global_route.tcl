@@ -78,6 +78,19 @@ if {[info exists port_hold_ports]} {
     estimate_parasitics -global_routing
   }
   puts "port hold: [dict size $delay_cells] delay cells"
+
+  # The delay cells come after setup repair, so where the settings ask
+  # for it setup is repaired once more around them, with the cells held.
+  if {[info exists port_hold_setup_repair] && $port_hold_setup_repair} {
+    set held [dict values $delay_cells]
+    if {[llength $held]} {
+      set_dont_touch $held
+    }
+    repair_timing -setup -setup_margin $repair_setup_margin
+    if {[llength $held]} {
+      unset_dont_touch $held
+    }
+  }
 }
 set_dont_use $hold_cells
 detailed_placement

@@ -35,3 +35,10 @@ set spare_mix           {
 
 # the result register's status select, which synthesis keeps by name too
 set keep_nets {status_sent}
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# setup repair once more around the port hold cells
+set port_hold_setup_repair 1
