@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci probe-bumps release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
+.PHONY: FORCE ci probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
@@ -913,15 +913,39 @@ $(METAL)/report/final/summary_%.txt: $(METAL_FINAL)/txc_top.spef flow/final_repo
 	SDC=$(call top_mode_sdc,$(call mode_of,$*)) REPORT_DIR=$(@D) \
 	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
 
+# slack through every pin on a net of the change, setup at SS, hold at FF
+CHANGE_REPORT_RUNS := SS_func FF_func FF_shift
+
+$(METAL)/report/final/change_%.txt: $(METAL_FINAL)/txc_top.spef flow/change_report.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEW_FILES)
+	mkdir -p $(@D)
+	$(top_base) LOG_DIR=$(@D) STAGE=change_$* CLOCK_TREE_BUILT=1 IN_DB=$(METAL_ROUTE)/fill.odb SPEF=$< \
+	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call top_corner_libs,$(call corner_of,$*))" \
+	SDC=$(call top_mode_sdc,$(call mode_of,$*)) REPORT_DIR=$(@D) CHANGE_MAPPING=$(METAL)/report/change/mapping.txt \
+	$(LAYOUT) flow/change_report.tcl 2>&1 | tee $(@D)/change_$*.log
+
 $(METAL_FINAL)/txc_top.gds: $(METAL_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.gds flow/gds_merge.py
 	$(call gds_merge,$<,$(TOP_LEFS),$(KIT_GDS) $(TILE_FINAL)/txc_tile.gds,txc_top,$@) 2>&1 | tee $(METAL_FINAL)/gds_merge.log
 
 $(METAL)/txc_top.png: $(METAL_FINAL)/txc_top.def flow/picture.tcl
 	LEF_FILES="$(TOP_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(METAL_FINAL)/picture.log
 
+# pictures of the spare cells of both bases and of the change
+$(TILE)/spares.png: $(TILE_FINAL)/txc_tile.def flow/spares_picture.tcl
+	LEF_FILES="$(KIT_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/spares_picture.tcl 2>&1 | tee $(TILE_FINAL)/spares_picture.log
+
+$(TOP)/spares.png: $(TOP_FINAL)/txc_top.def flow/spares_picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/spares_picture.tcl 2>&1 | tee $(TOP_FINAL)/spares_picture.log
+
+$(METAL)/change.png: $(METAL_FINAL)/txc_top.def flow/spares_picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$< CHANGE_MAPPING=$(METAL)/report/change/mapping.txt PICTURE=$@ \
+	$(PICTURE_TOOL) flow/spares_picture.tcl 2>&1 | tee $(METAL_FINAL)/change_picture.log
+
+spare-pictures: $(TILE)/spares.png $(TOP)/spares.png $(METAL)/change.png
+
 change-synth: $(METAL)/synth/txc_top.v
 change-route: $(METAL_ROUTE)/fill.odb
 change-final: $(METAL)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(METAL)/report/final/summary_$(run).txt) \
+             $(foreach run,$(CHANGE_REPORT_RUNS),$(METAL)/report/final/change_$(run).txt) \
              $(METAL_FINAL)/txc_top.gds $(METAL)/synth/txc_top.v
 
 # The base levels to GDS, with the release 1.1 levels, whose routed
