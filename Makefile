@@ -545,6 +545,7 @@ top-eco: $(TOP_ROUTE)/fill.odb
 # to copies of both under build/eco, which the 1.1 synthesis, the 1.1
 # sign-off configuration and its extra bench read.
 ECO          := $(BUILD)/eco
+ECO13        := $(BUILD)/eco_1.3
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 TOP_ECO      := $(BUILD)/top_eco
 TOP_ECO_RTL  := $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
@@ -827,7 +828,6 @@ handoff-1100:
 # applied after the 1.1 patches to a copy under build/eco_1.3 that also
 # holds the interface specification. rtl/, tb/, doc/ and the 1.1 copies
 # stay as they are.
-ECO13         := $(BUILD)/eco_1.3
 ECO13_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
 TOP_ECO13_RTL := $(patsubst rtl/%,$(ECO13)/rtl/%,$(TOP_RTL))
 

@@ -22,6 +22,14 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "the spare tile of release 1.3 takes the place of the release 1.1 tile, so its outline, pins and pin order stay those of the 1.1 tile (plan section 10.2)"
 
 # ======================================================================
+# Spare cells
+# ======================================================================
+
+# The spare cells and their tie cells need no entry here: their tied
+# inputs and open outputs pass the structure check as they are (R16), and
+# the spare flops sit in the scan chains like every other flop.
+
+# ======================================================================
 # Modes
 # ======================================================================
 

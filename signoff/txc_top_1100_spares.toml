@@ -45,6 +45,14 @@ files    = ["tb/txc_model.sv", "tb/txc_tb.sv", "build/eco/tests/gating/txc_gate_
 plusargs = ["+test=idle", "+test=packets", "+test=reset", "+test=random +seed=1", "+test=status_gap"]
 
 # ======================================================================
+# Spare cells
+# ======================================================================
+
+# The spare cells and their tie cells need no entry here: their tied
+# inputs and open outputs pass the structure check as they are (R16), and
+# the spare flops sit in the scan chains like every other flop.
+
+# ======================================================================
 # Modes
 # ======================================================================
 
