@@ -378,6 +378,9 @@ endif
 $(eval $(call route_stage,$(TOP_ROUTE),detail_route,detail_route,$(TOP_ROUTE)/global_route.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
 $(eval $(call route_stage,$(TOP_ROUTE),fill,fill,$(TOP_ROUTE)/detail_route.odb,$(TOP)/report,$$(TOP_ROUTE_SCRIPTS),$$(top_route_env)))
 
+# The tree reads the tile's fast view beside its slow one.
+$(TOP_ROUTE)/cts.sha: $(TILE_VIEW_FILES)
+
 $(TOP_FINAL)/txc_top.def $(TOP_FINAL)/txc_top.v: $(TOP_ROUTE)/fill.odb ;
 
 top-cts:          $(TOP_ROUTE)/cts.odb
