@@ -274,8 +274,9 @@ $(TILE_VIEWS)/txc_tile.lef: $(TILE_VIEWS)/inputs.sha $(TILE_VIEW_SDC)
 # ======================================================================
 
 # The tiles enter synthesis and layout by their views, not their RTL.
-TOP_RTL      := rtl/txc_pkg.sv rtl/txc_clock_gate.sv rtl/txc_row_buffer.sv rtl/txc_segment_table.sv \
+TOP_SOURCES  := rtl/txc_pkg.sv rtl/txc_clock_gate.sv rtl/txc_row_buffer.sv rtl/txc_segment_table.sv \
                 $(sort $(wildcard rtl/txc_top_*.sv)) rtl/txc_top.sv
+TOP_RTL      := $(TOP_SOURCES)
 TOP_SDC      := constraints/txc_top_func.sdc
 TOP_SHIFT_SDC := constraints/txc_top_shift.sdc
 TOP_SETTINGS := flow/txc_top_settings.tcl
@@ -832,7 +833,7 @@ handoff-1100:
 # holds the interface specification. rtl/, tb/, doc/ and the 1.1 copies
 # stay as they are.
 ECO13_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
-TOP_ECO13_RTL := $(patsubst rtl/%,$(ECO13)/rtl/%,$(TOP_RTL))
+TOP_ECO13_RTL := $(patsubst rtl/%,$(ECO13)/rtl/%,$(TOP_SOURCES))
 
 $(ECO13)/sources.sha: $(ECO)/patched FORCE
 	$(call stamp,$(ECO)/sources.sha doc/interface.rst $(ECO13_PATCHES),)

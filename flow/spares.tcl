@@ -266,14 +266,46 @@ set logic_cells [expr {[tcl::mathop::+ {*}[lmap entry [dict values $bins] {linde
 puts [format "spares: %d clusters, %d spares and %d tie cells beside %d cells (%.2f%%)" \
   $clusters $spares $spares $logic_cells [expr {100.0 * $spares / $logic_cells}]]
 
+# A spare flop farther than the settings' reach from every register or
+# tree buffer, as along the top's edges, gets a clock buffer of its own
+# beside it, so that no register clock pin sits at the end of a long stub.
+if {![info exists spare_clock_reach]} {
+  set spare_clock_reach 0
+}
+set clock_buffers {}
+if {$spare_clock_reach > 0} {
+  set reach [expr {round($spare_clock_reach * $dbu)}]
+  set buffer_master [$db findMaster $spare_clock_buffer]
+  foreach spare [$block getInsts] {
+    if {![string match spare_* [$spare getName]] || ![[$spare getMaster] isSequential]} continue
+    lassign [$spare getLocation] x y
+    set near 0
+    foreach sink $sinks {
+      lassign $sink net x_sink y_sink
+      if {abs($x - $x_sink) + abs($y - $y_sink) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} continue
+    set buffer [odb::dbInst_create $block $buffer_master clock_[$spare getName]]
+    $buffer setLocation [expr {$x + $step}] $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    dict set clock_buffers [$spare getName] $buffer
+  }
+  global_connect
+  puts "spares: [dict size $clock_buffers] spare flops take a clock buffer of their own"
+}
+
 # ======================================================================
 # Legal placement
 # ======================================================================
 
-# Only the spares and their ties move to legal sites.
+# Only the spares, their ties and their clock buffers move to legal sites.
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^(clock_)?spare_} [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }
@@ -330,7 +362,18 @@ foreach spare [$block getInsts] {
   [$spare findITerm SE] disconnect
   [$spare findITerm SI] disconnect
   $tie_net setDoNotTouch 1
-  [$spare findITerm CLK] connect [nearest_clock $x $y]
+  set clock_net [nearest_clock $x $y]
+  if {[dict exists $clock_buffers [$spare getName]]} {
+    set buffer [dict get $clock_buffers [$spare getName]]
+    set local_net [odb::dbNet_create $block [$buffer getName]]
+    $local_net setSigType CLOCK
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $local_net
+    $buffer setDoNotTouch 1
+    set clock_net $local_net
+  }
+  [$spare findITerm CLK] connect $clock_net
   [$spare findITerm SE] connect [[$flop findITerm SE] getNet]
   [$spare findITerm SI] connect [[$flop findITerm QN] getNet]
   set scan_net [odb::dbNet_create $block [$spare getName]_scan]

@@ -17,6 +17,8 @@ set spare_distance      36.0
 set spare_tie_master    TIELOx1_ASAP7_75t_L
 set spare_clock_on_tree 1
 set spare_clock_ungated 1
+set spare_clock_reach  20.0
+set spare_clock_buffer BUFx4_ASAP7_75t_L
 set spare_mix           {
   inv    INVx2_ASAP7_75t_L      2
   buf    BUFx2_ASAP7_75t_L      1
