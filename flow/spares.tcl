@@ -365,7 +365,7 @@ foreach spare [$block getInsts] {
   set clock_net [nearest_clock $x $y]
   if {[dict exists $clock_buffers [$spare getName]]} {
     set buffer [dict get $clock_buffers [$spare getName]]
-    set local_net [odb::dbNet_create $block [$buffer getName]]
+    set local_net [odb::dbNet_create $block [$spare getName]_clock]
     $local_net setSigType CLOCK
     $buffer setDoNotTouch 0
     [$buffer findITerm A] connect $clock_net
