@@ -847,6 +847,8 @@ $(ECO13)/patched: $(ECO13)/sources.sha
 
 eco-1.3-sources: $(ECO13)/patched
 
+$(ECO13)/tb/txc_model.sv $(ECO13)/tb/txc_tb.sv: $(ECO13)/patched ;
+
 # The base of release 1.3 is the grade with spare cells at both levels,
 # built into folders of its own: spares-TARGET runs any target for it.
 # A spare stage after the scan stitch places them (plan section 10.2).
