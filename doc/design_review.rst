@@ -258,8 +258,8 @@ the fixes cite.
    * - GR-4
      - The tile's `scan_out` had no budget row, yet it is the boundary path that misses by 28 ps at 909 ps with the 1.1 layout.
      - minor
-     - Section 9.1 gives the scan outputs' row: the tile keeps 279 ps (211 ps taken) and the top the 100 ps of wire that the 500 ps port delay leaves. The grade's top buffers the wire and keeps 19.2 ps (R15).
-     - tile port budgets; top `slack` of the grade's sign-off
+     - Section 9.1 gives the scan outputs' row: the tile keeps 279 ps (211 ps taken) and the top the 100 ps of wire that the 500 ps port delay leaves. The grade's top buffers the wire. Tile 3's scan output keeps 19.2 ps in the flow's timing (R14 run D) and 59.6 ps at sign-off (R15), because the sign-off's timer counts the port delay from the reference register's late clock arrival and the layout tool from its early arrival (section 9.1, finding RV-1).
+     - tile port budgets; top `slack` (output setup) of the grade's sign-off; the flow's setup report at SS
      - closed
    * - GR-5
      - The draft aimed the clock-pin slew at TT, while the tree is to be built to its limit at the slow corner.
@@ -302,4 +302,131 @@ the fixes cite.
      - note
      - Section 9.7 states that every stage repairs hold after setup, and no later stage swaps cells.
      - flat timing check at FF, both modes
+     - closed
+
+4. Release 1.3 review
+=====================
+
+Release 1.3 changes the interface, so the status state field of the interface
+specification (section 6.2) and plan section 10 were reviewed by a reader who
+had no part in them, from the specification and the plan alone. The review
+worked a status request in each state and at each state change, a request
+while a word is pending and as it leaves, requests around a reset, the spare
+flops in shift and capture mode, and the longest wire from a spare to its
+loads at SS. Its findings are listed first (SR13), then those of the review of
+release 1.2 (RV). Runs R16 (the development layouts of the base and the
+change) and R18 (the release record, `make signoff-1.3` and then
+`make handoff-1.3` in a clean clone) give the figures that the fixes cite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - SR13-1
+     - Pixel results hold the pins through cycle n+15. A `STATUS` in n-1 (OPEN) waits, and a second `STATUS` in n+1 (DRAIN) finds it pending. The draft's load condition, "the input of `status_fresh`", named no pending term, so the word could read DRAIN instead of OPEN.
+     - serious
+     - The condition is `status_request`, a `STATUS` beat that finds no word pending, with `reset_n`. Section 10.1 now says so. The change takes that net, ahead of its hold cells, and the sign-off's equivalence proves the changed top against the patched RTL.
+     - bench `status_state` (a request while a word is pending); `equiv` and `rtl` of the change's sign-off
+     - closed
+   * - SR13-2
+     - A spare flop on a gated clock misses the load edge after 16 idle cycles, and a flop far from the decoder puts a long net on a tap-input path.
+     - serious
+     - The top's spare flops take the free-running clock, and the change takes the two nearest flops on the clock of `status_fresh`, or stops (sections 10.1 and 10.2). In R18 they lie 13.6 um and 24.7 um from `status_fresh`.
+     - bench `status_state` and `idle`; the change stage's clock rule; timing of the changed top
+     - closed
+   * - SR13-3
+     - The new term is or'ed after the result register's old input, so a request in the first reset cycle could set result bit 30 while `res_valid` is low.
+     - minor
+     - The result register has no reset in the RTL either, and the result pins carry it only with `res_valid` high (specification section 6.1), so the pins stay 0. The mapping equals the patched RTL in every state, reset included, which the equivalence proves.
+     - bench `reset` and `status_state` (a request around a reset); `equiv` of the change's sign-off
+     - closed
+   * - SR13-4
+     - The draft kept the spare flops outside the scan chains, so the change's two registers were functional, unscanned and unreset, and scan was no longer full.
+     - serious
+     - Each spare flop joins the chain behind its nearest flop in the base, and a change drives its data input through a spare AO22 and leaves its scan pins in the chain (sections 10.1 and 10.2).
+     - own scan shift check on the base and the changed top; spare check (chained flops)
+     - closed
+   * - SR13-5
+     - The spare distance was derived with an INVx2 driver (1.3 ps/um) where an x1 driver gives 1.8 ps/um, and it claimed 45 ps of tile slack and more slack at the top, against sections 9.4 and 9.5.
+     - minor
+     - Section 10.2 derives d with x1 gates at both ends (55 ps at 20 um, 85 ps at 36 um, Manhattan), names the control logic as the paths served, and gives what a tighter path does instead.
+     - spare check (distance); timing of the changed top
+     - closed
+   * - SR13-6
+     - The change's own paths had no budget: the load enable is a tap and reset input path, and result bits 30 and 31 gain two gates in series.
+     - minor
+     - Section 10.3 gives the slack of the change's endpoints in R18 (state flops +33.8 and +35.9 ps at SS, result bits over 180 ps). The load enable is taken ahead of the hold cells of `status_fresh`, whose last cell could not drive more loads.
+     - timing of the changed top, both modes, SS and FF
+     - closed
+   * - SR13-7
+     - The mapping assumed that synthesis keeps `state` in the specification's encoding and `status_fresh` as the RTL has it.
+     - minor
+     - Synthesis keeps every register with its name and polarity (register policy keep, same polarity), which section 10.1 states, and the change stage finds both by name.
+     - `equiv` of the change's sign-off; bench `status_state` on the final netlist (`gatesim`)
+     - closed
+   * - SR13-8
+     - The state table gave DRAIN "for `DRAIN` cycles" (20), while the exact rule sets it from n+1 to n+19.
+     - minor
+     - The table row now points to the exact rule.
+     - bench `status_state` (requests in n+19 and n+20)
+     - closed
+   * - SR13-9
+     - Either packet could go first when a status request meets the start of a statistics packet, so a request near the end of the turnaround had no defined outcome.
+     - minor
+     - Release 1.3's specification sends the statistics packet first, as the RTL always has, so the turnaround stays 1,366 cycles.
+     - bench `statistics` and `status_state`
+     - closed
+   * - SR13-10
+     - The reset section counts cycles after `rst_n` falls and rises loosely, and does not say whether a beat in the first cycle after the reset is counted.
+     - minor
+     - Not changed in release 1.3, whose change does not touch reset. The bench `reset` holds the RTL's behaviour. Listed as open for the next specification revision.
+     - bench `reset`
+     - open
+   * - SR13-11
+     - Spare flops join clock nets after the tree's slew passes, and their stubs are not bounded.
+     - note
+     - The flow's final reports give every clock pin at SS, TT and FF, spare flops included (section 10.4).
+     - the flow's clock slew report; sign-off `clocks`
+     - closed
+   * - SR13-12
+     - The `[frozen]` layers cover the grid from V7 to M9 only, while its vias drop through M7 and below to the tiles' pins.
+     - note
+     - The lower grid layers carry signal wires too, which the change reroutes, so they cannot be frozen whole. `base_layers` holds every cell and the sign-off's `grid` check holds the supply nets in one piece.
+     - sign-off `frozen` and `grid` of the change
+     - open
+   * - SR13-13
+     - The specification of release 1.3 named the clock of releases 1.1 and 1.2 only.
+     - note
+     - The `clk` row gives release 1.3 as well.
+     - none (editorial)
+     - closed
+   * - RV-1
+     - Plan section 9.1 and GR-4 give the scan output path at the top +19.2 ps "(R15)", but R15's sign-off reads +59.6 ps on `u_tile3/scan_out[3]` to `scan_out[3]`. 19.2 ps is the flow's figure of R14 run D.
+     - minor
+     - The citations are corrected, and section 9.1 gives the cause of the 40 ps: the layout tool counts an output's port delay from the reference register's early clock arrival with common-path credit, and the sign-off's timer from its late arrival without credit (47.5 ps), less 8.1 ps of the sign-off's own extraction. The flow repairs against its own, stricter figure.
+     - the flow's setup report at SS; output setup of the grade's and the base's sign-off
+     - closed
+   * - RV-2
+     - Plan section 9.7 says that the tree is built to a 60 ps aim at SS, but R15's top has up to 74.6 ps at tree-buffer inputs at SS.
+     - minor
+     - Section 10.4 gives the base's figures from the flow's reports at SS, TT and FF. The tile meets 60 ps at SS at every pin. The top meets it on its tree, but the spare stage's loads bring tree-buffer inputs and shared leaves to 76.2 ps at SS, so the aim met there is 80 ps at SS, with every register clock pin at 50.9 ps or less at TT in the sign-off (R18).
+     - the flow's clock slew report; sign-off `clocks`
+     - closed
+   * - RV-3
+     - The grade top's port skew is 44.4 ps against a 45.5 ps bar, on `u_decoder.table_write[0]`.
+     - minor
+     - The base's tree puts its worst port register (`u_results.res_last`) 34.0 ps after the mean at SS, 11.5 ps inside the bar, and the changed top's 34.1 ps (R18, section 10.4).
+     - sign-off `clocks` of the base top
+     - closed
+   * - RV-4
+     - R15 ran the steps of `make signoff` one by one, not the target. Run as a new user would, a plain `make signoff` (59 minutes) gave R13's verdicts and figures, and `make signoff-1100` (65 minutes) and `make handoff-1100` (6 minutes) R15's.
+     - minor
+     - R18 runs `make signoff-1.3` and then `make handoff-1.3` as one command each, in a clean clone.
+     - R18
      - closed

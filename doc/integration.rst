@@ -226,10 +226,42 @@ at 909 ps as at 1.0 GHz, counted from the grade's own mean latency. The
 timing views are the grade's own and give its clock-to-output and setup
 times at each corner.
 
-7. Open items
+7. Spare cells and the status state field (release 1.3)
+=======================================================
+
+Release 1.3 is the 1,100 MHz grade with spare cells at both levels and one
+change made on them in the metal layers alone. Its outline, pins, pin order,
+supply straps and timing budgets are those of release 1.2, and its hand-off
+check compares its abstracts with release 1.2's pin for pin. `make
+signoff-1.3` builds and signs it off, and `make handoff-1.3 RUN=NAME`
+collects its files in build/handoff_1.3 with the same contents as section 1.
+
+The chip sees one functional change. Bits 31 and 30 of the status word carry
+the swath state that judged the requesting `STATUS` beat (IDLE 0, OPEN 1,
+DRAIN 2, BUSY 3), so a host can tell from a status word whether the
+turnaround has ended before it sends `SWATH_START`. Where a status request
+and the start of a statistics packet meet, the statistics packet goes first.
+Every other bit and every other rule of the interface specification is as in
+release 1.2.
+
+Each tile holds 26 clusters of 13 spare cells and the top 48 clusters of 10,
+each spare with its own tie cell: inverters, buffers, two-input NAND and NOR,
+AOI21, OAI21, AO22 (a multiplexer with a spare inverter) and XOR2, all with
+their inputs tied low and their outputs open, and scan flops that are
+clocked on the tree and stitched into the scan chains. A later fix of the
+block's logic takes spares within 20 um in a tile and 36 um at the top of
+any cell, and is made in metal: the block's base layers, its abstract and its
+supply straps stay, and the chip merges the block's new GDS. The spare flops
+add about 0.4 mW of clock power, 0.3% of the workload.
+
+8. Open items
 =============
 
 The block's open items are listed below.
+
+- In release 1.3 the top's scan chains differ by up to 13 flops, because the
+  spare flops join the chain nearest to them (plan section 10.2), so the
+  longest shift takes 4,212 cycles against 4,199 for the shortest.
 
 - The top's mutant check catches 13 of 20 mutants of its control draw, one
   short of the bar, so the top is not signed off, in release 1.1 and in the

@@ -495,8 +495,20 @@ port, whose 500 ps output delay (section 4 of the integration notes) stands in
 the functional mode too. The tile's 279 ps and the port's 500 ps leave the
 top 100 ps of wire from the tile's pin to the north edge, across the band.
 Release 1.1 took 62.6 ps less than the whole 970 ps and would miss by 28 ps at
-909 ps. The grade's top buffers the wire and keeps 19.2 ps, the top's worst
-path.
+909 ps. The grade's top buffers the wire. Tile 3's scan output is then the
+top's worst path in the flow's timing, with 19.2 ps in run D of R14, and keeps
+59.6 ps in the sign-off of R15 on the same layout.
+
+Both timers count the port delay from the top register nearest the mean clock
+arrival, but not from the same arrival at it. The layout tool takes that
+register's early arrival (381.9 ps) and credits 9.4 ps of common tree, as for
+any capture clock, while the sign-off's timer takes its late arrival (437.7
+ps) without credit. That adds about 47 ps to every output port at sign-off and
+leaves the inputs within 3 ps. The sign-off's own extraction makes this wire
+6.2 ps slower and the reference edge 1.9 ps earlier, which leaves the 40.4 ps
+between the two figures. The flow repairs against its own, stricter figure.
+The same rule makes the sign-off's output hold about 47 ps looser than the
+flow's, which the flow's hold repair at FF covers.
 
 9.2 Memory clocks and the table round trip
 ------------------------------------------
@@ -628,3 +640,222 @@ The static drop was 0.23% in the tile and 0.52% at the top in release 1.1,
 against shares of 1.0% and 2.0%. With 10% more current in the tile and about
 6% more at the top, where the memories' fixed estimates dominate, the grade
 should drop about 0.25% and 0.55%.
+
+10. Spare cells and a change in metal (release 1.3)
+===================================================
+
+Release 1.3 is the 1,100 MHz grade of release 1.2 with spare cells at both
+levels, and the first change made on that base in the metal layers alone: the
+status word's swath state field (interface specification section 6.2). Every
+target of section 9 stands, and no limit is added. The base levels are built
+from the grade's sources, constraints and settings, with a spare stage behind
+the clock tree and one named net kept by synthesis, into folders of their
+own. The change is then made on the routed base top. The 1.0, 1.1 and 1.2
+builds run exactly as before, because every change to a shared script or rule
+takes effect only under the release's own settings.
+
+10.1 The status state field
+---------------------------
+
+The decoder holds the state that judged the requesting `STATUS` beat in a
+2-bit register, `status_state`. It loads `state` in the cycle in which
+`status_fresh` loads the request, that is with `reset_n` high and a `STATUS`
+beat in the tap register that finds no word pending (`status_request`), and
+holds at every other edge, so a beat that finds a word pending changes it no
+more than the counters. It runs on the decoder's free-running clock. Like the
+counter snapshot it has no reset, and it is never sent before a request loads
+it. The result register takes it into bits 31 and 30 of the status word,
+which were constant zeros in the status arm. The result register has no reset
+either, and the result pins show it only with `res_valid` high (interface
+specification section 6.1).
+
+Synthesis keeps every register with its name and its RTL encoding, so
+`state[1:0]` holds the specification's codes (IDLE 0, OPEN 1, DRAIN 2,
+BUSY 3), and the input of `status_fresh` is `reset_n` and `status_request`.
+It also keeps `status_sent`, the select of the status arm of every result bit,
+as a named net that layout neither buffers nor remaps. Result bits 31 and 30
+held 0 in that arm, so their new input is the old one or'ed with
+`status_sent` and the held state bit. The table gives the mapping for bit k of
+the state, which serves result bit 30 + k. The kit has no flop with an
+enable, so each state bit is a spare scan flop behind an AO22 that chooses
+between the new state and the held value. The flop stays in its scan chain.
+
+=============== ======== ===================================================
+Gate            Spare    Function
+=============== ======== ===================================================
+status_fresh_n  INV      inverse of the input of `status_fresh` (one for both)
+status_load_k   INV      state bit k, from the state register's inverted output
+status_state_k  SDFH     held bit, in its chain, on the decoder's clock
+status_hold_k   INV      held bit, from the flop's inverted output
+status_select_k AO22     new state bit with the request, else the held bit
+status_merge_k  AOI21    not (`status_sent` and held bit, or old input)
+status_word_k   INV      new input of result bit 30 + k
+=============== ======== ===================================================
+
+The change takes each spare flop from those on the clock of `status_fresh`,
+which comes from the clock port through buffers alone, and its stage fails if
+none is free. The flops' scan pins stay in their chains, so scan remains full
+and every chain keeps its length. In shift mode they shift as any chain flop.
+With no reset they are unknown until the first request, which the four-state
+reset check covers on the changed top.
+
+10.2 Spare cells
+----------------
+
+The mix follows the fixes that a late change of this design is expected to
+need: a changed condition (NAND2, NOR2, AOI21, OAI21), an inverted or
+buffered signal (INV, BUF), a choice between two signals (AO22 with a spare
+inverter, since the kit has no multiplexer), a parity or compare bit (XOR2),
+and a new or delayed register (a scan flop, already in its chain, with an
+AO22 in front where it must hold its value). Each cluster holds the following spares, all LVT,
+each with a tie cell of its own.
+
+======= ================ ========== ==========
+Kind    Cell             Tile       Top
+======= ================ ========== ==========
+inv     INVx2            2          2
+buf     BUFx2            1          1
+nand2   NAND2x1          2          1
+nor2    NOR2x1           2          1
+aoi21   AOI21x1          1          1
+oai21   OAI21x1          1          1
+ao22    AO22x1           1          1
+xor2    XOR2x1           1          1
+flop    SDFHx1           2          1
+total                    13         10
+======= ================ ========== ==========
+
+A change that takes a spare adds the spare's delay and two wires to a path,
+one from its driver to the spare and one from the spare to its loads, each up
+to the Manhattan distance d from a cell to the nearest spare. At SS the kit's
+Liberty gives 5.1 ps/fF for a NAND2x1 output and 4.9 ps/fF for an AOI21x1,
+and a signal wire adds 0.17 fF/um, so with an x1 driver and an x1 spare the two
+wires add about 1.8 ps for each micron of d, and the spare itself about 20 ps
+(an AO22x1 or XOR2x1 more). The bound is set by the control logic on which a
+late fix is expected (decoding, state, counters, enables), not by the
+datapath's worst paths. The tile takes d = 20 um, which costs at most about
+55 ps. At the top the logic is spread thinly over the band and along the
+die's edges, where a pitch like the tile's would take about three times the
+spares, so it takes d = 36 um, at most about 85 ps. A fix on a tighter path,
+such as the update loop of section 9.5 (35.8 ps in run R15) or a port path of
+section 9.4, takes a spare from a nearer cluster, a stronger driver for the
+wire, or a mapping with fewer gates in series. Section 10.3 gives the slack of
+the change's own paths.
+
+The spare stage runs behind the clock tree, so the tree is built for the
+design's own registers alone, as in release 1.2. It counts the cells in square
+bins of 16 um in the tile and 32 um at the top, and puts a cluster at the
+centre of each bin's cells. A cell that is still farther than d less 4 um
+from every cluster centre (the cluster's own spread and its legalisation)
+gets a cluster of its own in its bin, at the centre of the bin's uncovered
+cells, such as the port buffers far along the top's edges. Only the new cells
+move in legalisation. Every spare and tie cell is marked so that repair leaves
+it alone, and every input but a flop's clock and scan pins is tied low. In
+the tile the stage runs behind the tree, and at the top behind repair, which
+moves port repeaters far across the band. The release layouts (run R18) hold
+26 clusters and 338 spares beside 18,317 cells in the tile (1.8%), and 48
+clusters and 480 spares beside 16,239 cells at the top (3.0%). The farthest
+standard cell lies 16.5 um from a spare of some kind in the tile and 29.8 um
+at the top.
+
+Each spare flop hangs on the clock net of the register nearest its legal
+site, one spare flop to a net, and a change that takes it never touches the
+tree. In the tile it shares its neighbours' clock, gated or not. At the top
+only nets of the free-running clock count, on which the top's control
+registers run, and since registers lie far apart along the die's edges the
+inputs of tree buffers count too. A top spare flop that still lies more than 20 um from every
+register and tree buffer, as on the north edge among the output buffers,
+gets a clock buffer (BUFx4) of its own beside it, whose input takes the long
+wire, so that no register clock pin sits at the end of a long branch (12 of
+the top's 48 spare flops). A change picks a flop on the clock of the
+register it serves. Each spare flop also joins the scan chain behind the
+nearest chain flop that has no spare behind it yet, on that flop's scan
+enable, with its data input tied low. Hold on the new chain links is repaired
+with the rest in the later stages. A change that takes a spare flop drives
+its data input and leaves its scan pins in the chain, so scan stays full and
+no chain is rerouted. The tile's 52 spare flops fall 13 to each of its four
+chains, but the top's 48 follow the logic, so the top's own shares of its
+eight chains, 211 or 212 flops after the stitch, end at 213 to 226 (run R18).
+The whole chains run 4,199 to 4,212 flops, and the longest shift grows by 13
+cycles. The floorplan check, which holds the chains to within one flop,
+fails on that, and a splice that spreads the spare flops evenly over the
+chains would meet it. The kit's Liberty gives an SDFHx1 clock pin
+0.52 fJ of internal energy a cycle and 0.49 fF (0.24 fJ a cycle at 0.7 V), so
+each spare flop costs about 0.84 uW at 1,100 MHz at TT, and the 464 spare
+flops of the chip (52 in each tile and 48 at the top) about 0.4 mW, 0.3% of
+the 140 mW goal. An unclocked spare would save that, but its change would add
+a sink to a leaf net. The spare flops have no reset, as no scan flop of the
+kit has one: a change that needs one gates the data input with the reset
+register's output, as the design's synchronous resets do.
+
+10.3 The change in metal
+------------------------
+
+A stage reads the routed base top, resolves every reference of the change's
+mapping on it, and takes for each gate the nearest free spare of its kind to
+the base cell that the mapping names. It then reconnects the spares (their
+tie nets give up the pins), destroys the wires of every net whose pins
+changed, routes them globally and in detail, and writes the layout. It fails
+if any cell was added, removed, moved or resized, or if the router leaves a
+marker. Extraction, the timing reports and the GDS follow as for any top.
+The sign-off's `[frozen]` table compares the result with the base: the same
+cells in the same places, fill included, the same pins and outline, and the
+same wires on the grid's layers V7 to M9.
+
+The change touches 32 nets: 11 of its own, 8 base nets that gain or lose a
+pin (the two state outputs, the input of `status_fresh`, `status_sent`, the
+old inputs of the two result bits and the two spare flops' chain outputs) and
+the 13 tie nets of the spares that it takes. The router may move a few
+neighbours of each, so the sign-off allows 100 rerouted nets.
+
+The load enable is the change's tightest input. It comes from the tap pins
+and the raw reset through the decoder, and in the base it reaches
+`status_fresh` through a buffer and a hold cell that the port hold margin put
+there, too weak for more loads. The change therefore takes the net ahead of
+them. Its own endpoints keep the following slack in the flow's timing of the
+release layout (run R18, extracted, SS for setup and FF for hold, both
+modes alike), which the stage reports for every pin on a net of the change.
+
+=============================== ============ ============
+Endpoint                        Setup, SS    Hold, FF
+=============================== ============ ============
+state flop, bit 0 (D)           +35.9 ps     +36.5 ps
+state flop, bit 1 (D)           +33.8 ps     +37.4 ps
+result bit 30 (D)               +195.0 ps    +63.8 ps
+result bit 31 (D)               +186.5 ps    +66.6 ps
+=============================== ============ ============
+
+The chain links behind the two flops are held by the sign-off's hold check
+in shift mode and by the scan shift check. Bit 0's spares lie within 16 um
+of the decoder. Bit 1's flop lies 24.7 um
+away, and its hold inverter 45.9 um, beyond d, because the nearer spares of
+those kinds were taken by bit 0 and the shared inverter.
+The result bits keep more than 200 ps, since `status_sent` and the held bits
+settle long before the tile flags that share those bits.
+
+10.4 Clock slew and port skew in the base
+-----------------------------------------
+
+The flow's final reports give the slew at every pin on a clock net at SS, TT
+and FF. In the tile base the worst is 57.5 ps at SS (40.2 ps at TT, 31.8 ps at
+FF) on a register clock pin, so every pin of the tile's tree keeps the 60 ps
+aim of section 9.7. At the top the tree itself keeps it, but the spare stage
+adds loads to nets that the tree's slew passes have already sized. The worst
+pin is the input of a spare flop's own clock buffer, 76.2 ps at SS (59.8 ps at
+TT, 55.4 ps at FF), at the end of the long wire that the buffer takes in the
+flop's place. The worst register clock pin is one that shares a leaf with
+such a wire, 71.1 ps at SS on `u_decoder.status_snapshot[17]`, and every
+register clock pin keeps 50.2 ps or less at TT, against the sign-off's 60 ps.
+The aim that the top base meets is therefore 80 ps at SS at tree-buffer
+inputs and on the leaves that carry a spare's wire, and the sign-off's 60 ps
+at TT at every register, because a slower edge there costs only a few
+picoseconds of clock-to-output, which the base's timing includes.
+
+The sign-off judges port skew, each port register's clock arrival against
+the registers' mean, at 5% of the period (45.45 ps). In the grade's top of
+release 1.2 the table write registers came 44.4 ps ahead of the mean (run
+R15), 1.1 ps inside the bar. The base's tree is built afresh from its own
+placement, and its worst port register is `u_results.res_last`, 34.0 ps after
+the mean at SS (24.7 ps at TT, 18.6 ps at FF), so the top base keeps 11.5 ps
+to the bar and the changed top, at 34.1 ps, 11.3 ps (run R18). The tile's
+port registers lie within 4.4 ps of their mean.
