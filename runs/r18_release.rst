@@ -18,7 +18,7 @@ after the first:
   the sign-off of `txc_tile_1100_spares`, `txc_top_1100_spares` and
   `txc_top_1100_metal`, then every own check on both bases and on the
   changed top.
-- `make handoff-1.3 RUN=R18 THREADS=8` (started after the first): the grade's 1.2
+- `make handoff-1.3 RUN=R18 THREADS=8` (12 minutes, after the first): the grade's 1.2
   levels and views, whose abstracts the hand-off is compared with, and the
   hand-off of the changed top over the spare tile.
 
@@ -142,4 +142,18 @@ passes on all of them. The item stays open (README section 6).
 5. Hand-off
 ===========
 
-The hand-off target was still running when this record was written.
+`make handoff-1.3 RUN=R18` built the grade's 1.2 views, then the changed
+top's views, and collected build/handoff_1.3: GDS, LEF, Liberty at SS, TT
+and FF, routed and synthesized netlists, SPEF and SDC of each mode for both
+levels, with the idle and workload power reports, whose memory figures are
+marked as estimates. Its check read::
+
+  check_handoff: txc_tile: 23 ports (263 bits) agree in txc_tile.lef, txc_tile_SS.lib, txc_tile_TT.lib, txc_tile_FF.lib, txc_tile.v, txc_tile_synth.v, txc_tile.spef
+  check_handoff: txc_top: 13 ports (201 bits) agree in txc_top.lef, txc_top_SS.lib, txc_top_TT.lib, txc_top_FF.lib, txc_top.v, txc_top_synth.v, txc_top.spef
+  check_handoff: txc_tile.lef: size, 263 signal pins with their shapes and 2 supply pins as in build/handoff_1.3/reference/txc_tile.lef
+  check_handoff: txc_top.lef: size, 201 signal pins with their shapes and 2 supply pins as in build/handoff_1.3/reference/txc_top.lef
+  check_handoff: PASS, build/handoff_1.3
+
+Both LEFs are byte-identical to release 1.2's. The manifest names commit
+cf16d0b and one changed path, runs/signoff.csv, which the first target's
+`--record` had rewritten.
