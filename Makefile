@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
-        tile-cts tile-repair tile-global-route tile-route tile-final \
+        tile-cts tile-repair tile-spares top-spares tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
         eco-sources top-eco-synth top-eco-route top-eco-final signoff-1.0
@@ -195,6 +195,7 @@ $(TILE_FINAL)/txc_tile.def $(TILE_FINAL)/txc_tile.v: $(TILE_ROUTE)/fill.odb ;
 
 tile-cts:          $(TILE_ROUTE)/cts.odb
 tile-repair:       $(TILE_ROUTE)/repair.odb
+tile-spares:       $(TILE_ROUTE)/spares.odb
 tile-global-route: $(TILE_ROUTE)/global_route.odb
 tile-route:        $(TILE_ROUTE)/fill.odb
 
@@ -386,6 +387,7 @@ $(TOP_FINAL)/txc_top.def $(TOP_FINAL)/txc_top.v: $(TOP_ROUTE)/fill.odb ;
 
 top-cts:          $(TOP_ROUTE)/cts.odb
 top-repair:       $(TOP_ROUTE)/repair.odb
+top-spares:       $(TOP_ROUTE)/spares.odb
 top-global-route: $(TOP_ROUTE)/global_route.odb
 top-route:        $(TOP_ROUTE)/fill.odb
 

@@ -335,16 +335,68 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each spare flop joins the chain behind the nearest flop that still has
-# no spare behind it, on that flop's scan enable, so a change that takes
-# it keeps full scan and never reroutes a chain.
+# A chain's flops, walked from its scan input port through repeaters to
+# the next scan input, up to a tile, a lockup latch or the scan output.
+proc scan_next {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB[0-9]*)x} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[scan_next [$output getNet]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SI" && ![[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set chain_of [dict create]
+set chain_count 0
+for {set chain 0} {[set port [$block findBTerm "$scan_in_port\[$chain\]"]] ne "NULL"} {incr chain} {
+  set net [$port getNet]
+  set length 0
+  while {[llength [set next_flops [scan_next $net]]] == 1} {
+    set flop [lindex $next_flops 0]
+    if {[dict exists $chain_of [$flop getName]]} {
+      error "chain $chain meets [$flop getName] again"
+    }
+    dict set chain_of [$flop getName] $chain
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $next_flops] > 1} {
+    error "chain $chain forks after $length flops"
+  }
+  dict set chain_length $chain $length
+  set chain_count [expr {$chain + 1}]
+}
+if {!$chain_count} {
+  error "no scan input port $scan_in_port\[0\]"
+}
+puts "spares: chain lengths before the spares: [dict values $chain_length]"
+
+proc link_distance {spare link} {
+  lassign [$spare getLocation] x y
+  lassign $link flop next x_flop y_flop
+  expr {abs($x - $x_flop) + abs($y - $y_flop)}
+}
+
+# Each spare flop first takes the nearest flop that still has no spare
+# behind it, so a change that takes it keeps full scan on a short stub.
+set spare_flops {}
+set taken [dict create]
 foreach spare [$block getInsts] {
   if {![string match spare_* [$spare getName]] || ![[$spare getMaster] isSequential]} continue
-  lassign [$spare getLocation] x y
   set best ""
   foreach link $links {
-    lassign $link flop next x_flop y_flop
-    set distance [expr {abs($x - $x_flop) + abs($y - $y_flop)}]
+    set distance [link_distance $spare $link]
     if {$best eq "" || $distance < $best_distance} {
       set best $link
       set best_distance $distance
@@ -354,6 +406,53 @@ foreach spare [$block getInsts] {
     error "no chain link is left for [$spare getName]"
   }
   set links [lsearch -all -inline -not -exact $links $best]
+  lappend spare_flops $spare
+  dict set taken [$spare getName] $best
+  dict incr chain_length [dict get $chain_of [[lindex $best 0] getName]]
+}
+
+# The chains then stay within one flop of each other, as scan test of a
+# level wants: while two chains differ by two or more, the spare whose
+# move costs the least added distance goes from a longer chain to a free
+# link of a shorter one. Each move lowers the sum of the squared lengths,
+# so the loop ends; where the nearest links already balance the chains
+# no spare moves.
+while {[tcl::mathfunc::max {*}[dict values $chain_length]] - [tcl::mathfunc::min {*}[dict values $chain_length]] > 1} {
+  set best ""
+  foreach spare $spare_flops {
+    set link [dict get $taken [$spare getName]]
+    set from [dict get $chain_of [[lindex $link 0] getName]]
+    set distance [link_distance $spare $link]
+    foreach free $links {
+      set to [dict get $chain_of [[lindex $free 0] getName]]
+      if {[dict get $chain_length $from] - [dict get $chain_length $to] < 2} continue
+      set cost [expr {[link_distance $spare $free] - $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $spare $free $from $to]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "the chains differ by two or more and no spare can move"
+  }
+  lassign $best spare free from to
+  lappend links [dict get $taken [$spare getName]]
+  set links [lsearch -all -inline -not -exact $links $free]
+  dict set taken [$spare getName] $free
+  dict incr chain_length $from -1
+  dict incr chain_length $to
+  puts [format "spares: %s moves from chain %d to chain %d, %.1f um more" [$spare getName] $from $to [expr {double($best_cost) / $dbu}]]
+}
+puts "spares: chain lengths with the spares: [dict values $chain_length]"
+
+# Each spare flop joins its chain behind the flop taken above, on that
+# flop's scan enable, and never reroutes a chain.
+set longest 0
+foreach spare $spare_flops {
+  lassign [$spare getLocation] x y
+  set best [dict get $taken [$spare getName]]
+  set longest [expr {max($longest, [link_distance $spare $best])}]
   lassign $best flop next
 
   $spare setDoNotTouch 0
@@ -382,6 +481,7 @@ foreach spare [$block getInsts] {
   [$spare findITerm QN] connect $scan_net
   $spare setDoNotTouch 1
 }
+puts [format "spares: longest splice %.1f um from a spare flop to the flop ahead of it" [expr {double($longest) / $dbu}]]
 
 write_db      $::env(OUT_DB)
 write_def     [file rootname $::env(OUT_DB)].def
