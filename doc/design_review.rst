@@ -315,8 +315,9 @@ while a word is pending and as it leaves, requests around a reset, the spare
 flops in shift and capture mode, and the longest wire from a spare to its
 loads at SS. Its findings are listed first (SR13), then those of the review of
 release 1.2 (RV). Runs R16 (the development layouts of the base and the
-change) and R18 (the release record, `make signoff-1.3` and then
-`make handoff-1.3` in a clean clone) give the figures that the fixes cite.
+change), R18 (the first release record, `make signoff-1.3` and then
+`make handoff-1.3` in a clean clone) and R19 (the release record, the same
+targets with the scan chains balanced) give the figures that the fixes cite.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +338,7 @@ change) and R18 (the release record, `make signoff-1.3` and then
    * - SR13-2
      - A spare flop on a gated clock misses the load edge after 16 idle cycles, and a flop far from the decoder puts a long net on a tap-input path.
      - serious
-     - The top's spare flops take the free-running clock, and the change takes the two nearest flops on the clock of `status_fresh`, or stops (sections 10.1 and 10.2). In R18 they lie 13.6 um and 24.7 um from `status_fresh`.
+     - The top's spare flops take the free-running clock, and the change takes the two nearest flops on the clock of `status_fresh`, or stops (sections 10.1 and 10.2). In R18 and R19 they lie 13.6 um and 24.7 um from `status_fresh`.
      - bench `status_state` and `idle`; the change stage's clock rule; timing of the changed top
      - closed
    * - SR13-3
@@ -349,8 +350,8 @@ change) and R18 (the release record, `make signoff-1.3` and then
    * - SR13-4
      - The draft kept the spare flops outside the scan chains, so the change's two registers were functional, unscanned and unreset, and scan was no longer full.
      - serious
-     - Each spare flop joins the chain behind its nearest flop in the base, and a change drives its data input through a spare AO22 and leaves its scan pins in the chain (sections 10.1 and 10.2).
-     - own scan shift check on the base and the changed top; spare check (chained flops)
+     - Each spare flop joins a chain in the base, behind its nearest flop unless the chains would then differ by more than one flop, and a change drives its data input through a spare AO22 and leaves its scan pins in the chain (sections 10.1 and 10.2).
+     - own scan shift check on the base and the changed top; floorplan check (chain balance); spare check (chained flops)
      - closed
    * - SR13-5
      - The spare distance was derived with an INVx2 driver (1.3 ps/um) where an x1 driver gives 1.8 ps/um, and it claimed 45 ps of tile slack and more slack at the top, against sections 9.4 and 9.5.
@@ -361,7 +362,7 @@ change) and R18 (the release record, `make signoff-1.3` and then
    * - SR13-6
      - The change's own paths had no budget: the load enable is a tap and reset input path, and result bits 30 and 31 gain two gates in series.
      - minor
-     - Section 10.3 gives the slack of the change's endpoints in R18 (state flops +33.8 and +35.9 ps at SS, result bits over 180 ps). The load enable is taken ahead of the hold cells of `status_fresh`, whose last cell could not drive more loads.
+     - Section 10.3 gives the slack of the change's endpoints in R19 (state flops +38.2 and +42.8 ps at SS, result bits over 190 ps; +33.8 and +35.9 ps in R18). The load enable is taken ahead of the hold cells of `status_fresh`, whose last cell could not drive more loads.
      - timing of the changed top, both modes, SS and FF
      - closed
    * - SR13-7
@@ -415,18 +416,18 @@ change) and R18 (the release record, `make signoff-1.3` and then
    * - RV-2
      - Plan section 9.7 says that the tree is built to a 60 ps aim at SS, but R15's top has up to 74.6 ps at tree-buffer inputs at SS.
      - minor
-     - Section 10.4 gives the base's figures from the flow's reports at SS, TT and FF. The tile meets 60 ps at SS at every pin. The top meets it on its tree, but the spare stage's loads bring tree-buffer inputs and shared leaves to 76.2 ps at SS, so the aim met there is 80 ps at SS, with every register clock pin at 50.9 ps or less at TT in the sign-off (R18).
+     - Section 10.4 gives the base's figures from the flow's reports at SS, TT and FF. The tile meets 60 ps at SS at every pin. The top meets it on its tree, but the spare stage's loads bring tree-buffer inputs and shared leaves to 72.9 ps at SS (76.2 ps in R18), so the aim met there is 80 ps at SS, with every register clock pin at 51.1 ps or less at TT in the sign-off (R19; 50.9 ps in R18).
      - the flow's clock slew report; sign-off `clocks`
      - closed
    * - RV-3
      - The grade top's port skew is 44.4 ps against a 45.5 ps bar, on `u_decoder.table_write[0]`.
      - minor
-     - The base's tree puts its worst port register (`u_results.res_last`) 34.0 ps after the mean at SS, 11.5 ps inside the bar, and the changed top's 34.1 ps (R18, section 10.4).
+     - The base's tree puts its worst port register (`u_results.res_last`) 31.9 ps after the mean at SS, 13.6 ps inside the bar, and the changed top's 32.0 ps (R19, section 10.4; 34.0 and 34.1 ps in R18).
      - sign-off `clocks` of the base top
      - closed
    * - RV-4
      - R15 ran the steps of `make signoff` one by one, not the target. Run as a new user would, a plain `make signoff` (59 minutes) gave R13's verdicts and figures, and `make signoff-1100` (65 minutes) and `make handoff-1100` (6 minutes) R15's.
      - minor
-     - R18 runs `make signoff-1.3` and then `make handoff-1.3` as one command each, in a clean clone.
-     - R18
+     - R18 and R19 run `make signoff-1.3` and then `make handoff-1.3` as one command each, in a clean clone, and R19 runs `make signoff` and `make signoff-1100` behind them in the same clone.
+     - R18, R19
      - closed

@@ -252,16 +252,14 @@ clocked on the tree and stitched into the scan chains. A later fix of the
 block's logic takes spares within 20 um in a tile and 36 um at the top of
 any cell, and is made in metal: the block's base layers, its abstract and its
 supply straps stay, and the chip merges the block's new GDS. The spare flops
-add about 0.4 mW of clock power, 0.3% of the workload.
+add about 0.4 mW of clock power, 0.3% of the workload. They sit in the scan
+chains, which stay within one flop of each other: each of the top's eight
+chains shifts 4,203 or 4,204 flops (plan section 10.2).
 
 8. Open items
 =============
 
 The block's open items are listed below.
-
-- In release 1.3 the top's scan chains differ by up to 13 flops, because the
-  spare flops join the chain nearest to them (plan section 10.2), so the
-  longest shift takes 4,212 cycles against 4,199 for the shortest.
 
 - The top's mutant check catches 13 of 20 mutants of its control draw, one
   short of the bar, so the top is not signed off, in release 1.1 and in the

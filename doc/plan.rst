@@ -752,7 +752,7 @@ cells, such as the port buffers far along the top's edges. Only the new cells
 move in legalisation. Every spare and tie cell is marked so that repair leaves
 it alone, and every input but a flop's clock and scan pins is tied low. In
 the tile the stage runs behind the tree, and at the top behind repair, which
-moves port repeaters far across the band. The release layouts (run R18) hold
+moves port repeaters far across the band. The release layouts (runs R18 and R19) hold
 26 clusters and 338 spares beside 18,317 cells in the tile (1.8%), and 48
 clusters and 480 spares beside 16,239 cells at the top (3.0%). The farthest
 standard cell lies 16.5 um from a spare of some kind in the tile and 29.8 um
@@ -768,18 +768,26 @@ register and tree buffer, as on the north edge among the output buffers,
 gets a clock buffer (BUFx4) of its own beside it, whose input takes the long
 wire, so that no register clock pin sits at the end of a long branch (12 of
 the top's 48 spare flops). A change picks a flop on the clock of the
-register it serves. Each spare flop also joins the scan chain behind the
-nearest chain flop that has no spare behind it yet, on that flop's scan
-enable, with its data input tied low. Hold on the new chain links is repaired
-with the rest in the later stages. A change that takes a spare flop drives
-its data input and leaves its scan pins in the chain, so scan stays full and
-no chain is rerouted. The tile's 52 spare flops fall 13 to each of its four
-chains, but the top's 48 follow the logic, so the top's own shares of its
-eight chains, 211 or 212 flops after the stitch, end at 213 to 226 (run R18).
-The whole chains run 4,199 to 4,212 flops, and the longest shift grows by 13
-cycles. The floorplan check, which holds the chains to within one flop,
-fails on that, and a splice that spreads the spare flops evenly over the
-chains would meet it. The kit's Liberty gives an SDFHx1 clock pin
+register it serves. Each spare flop also joins a scan chain, on the scan
+enable of the flop it follows, with its data input tied low. It first takes
+the nearest chain flop that has no spare behind it yet. Then, while two
+chains differ by two flops or more, the spare whose move adds the least wire
+moves from a longer chain to a free place in a shorter one, so the chains
+stay within one flop of each other, as the floorplan check and scan test
+want. Each move lowers the sum of the chains' squared lengths, so the moves
+end. Hold on the new chain links is repaired with the rest in the later
+stages. A change that takes a spare flop drives its data input and leaves
+its scan pins in the chain, so scan stays full and no chain is rerouted. In
+the tile the nearest places already balance the chains: its 52 spare flops
+fall 13 to each of its four chains (996 or 997 flops), and no spare moves.
+At the top the 48 spare flops follow the logic, and their nearest places
+would leave the top's own shares of its eight chains, 211 or 212 flops
+after the stitch, at 213 to 226 (run R18). Twenty-eight moves, a spare
+moving more than once where a chain between fills first, bring them to 217
+or 218 (run R19), and the longest stub from a spare flop to the flop ahead
+of it grows to 123 um, which the repair of the later stages buffers where it
+breaks a slew or load limit. The whole chains, with the four tile chains
+behind each share, run 4,203 or 4,204 flops. The kit's Liberty gives an SDFHx1 clock pin
 0.52 fJ of internal energy a cycle and 0.49 fF (0.24 fJ a cycle at 0.7 V), so
 each spare flop costs about 0.84 uW at 1,100 MHz at TT, and the 464 spare
 flops of the chip (52 in each tile and 48 at the top) about 0.4 mW, 0.3% of
@@ -813,16 +821,16 @@ and the raw reset through the decoder, and in the base it reaches
 `status_fresh` through a buffer and a hold cell that the port hold margin put
 there, too weak for more loads. The change therefore takes the net ahead of
 them. Its own endpoints keep the following slack in the flow's timing of the
-release layout (run R18, extracted, SS for setup and FF for hold, both
+release layout (run R19, extracted, SS for setup and FF for hold, both
 modes alike), which the stage reports for every pin on a net of the change.
 
 =============================== ============ ============
 Endpoint                        Setup, SS    Hold, FF
 =============================== ============ ============
-state flop, bit 0 (D)           +35.9 ps     +36.5 ps
-state flop, bit 1 (D)           +33.8 ps     +37.4 ps
-result bit 30 (D)               +195.0 ps    +63.8 ps
-result bit 31 (D)               +186.5 ps    +66.6 ps
+state flop, bit 0 (D)           +42.8 ps     +39.9 ps
+state flop, bit 1 (D)           +38.2 ps     +40.5 ps
+result bit 30 (D)               +197.0 ps    +63.7 ps
+result bit 31 (D)               +192.9 ps    +64.9 ps
 =============================== ============ ============
 
 The chain links behind the two flops are held by the sign-off's hold check
@@ -830,21 +838,21 @@ in shift mode and by the scan shift check. Bit 0's spares lie within 16 um
 of the decoder. Bit 1's flop lies 24.7 um
 away, and its hold inverter 45.9 um, beyond d, because the nearer spares of
 those kinds were taken by bit 0 and the shared inverter.
-The result bits keep more than 200 ps, since `status_sent` and the held bits
+The result bits keep more than 190 ps, since `status_sent` and the held bits
 settle long before the tile flags that share those bits.
 
 10.4 Clock slew and port skew in the base
 -----------------------------------------
 
-The flow's final reports give the slew at every pin on a clock net at SS, TT
-and FF. In the tile base the worst is 57.5 ps at SS (40.2 ps at TT, 31.8 ps at
+The flow's final reports of the release layouts (run R19) give the slew at
+every pin on a clock net at SS, TT and FF. In the tile base the worst is 57.5 ps at SS (40.2 ps at TT, 31.8 ps at
 FF) on a register clock pin, so every pin of the tile's tree keeps the 60 ps
 aim of section 9.7. At the top the tree itself keeps it, but the spare stage
 adds loads to nets that the tree's slew passes have already sized. The worst
-pin is the input of a spare flop's own clock buffer, 76.2 ps at SS (59.8 ps at
-TT, 55.4 ps at FF), at the end of the long wire that the buffer takes in the
+pin is the input of a spare flop's own clock buffer, 72.9 ps at SS (53.0 ps at
+TT, 43.3 ps at FF), at the end of the long wire that the buffer takes in the
 flop's place. The worst register clock pin is one that shares a leaf with
-such a wire, 71.1 ps at SS on `u_decoder.status_snapshot[17]`, and every
+such a wire, 68.1 ps at SS on `u_decoder.status_snapshot[17]`, and every
 register clock pin keeps 50.2 ps or less at TT, against the sign-off's 60 ps.
 The aim that the top base meets is therefore 80 ps at SS at tree-buffer
 inputs and on the leaves that carry a spare's wire, and the sign-off's 60 ps
@@ -855,7 +863,8 @@ The sign-off judges port skew, each port register's clock arrival against
 the registers' mean, at 5% of the period (45.45 ps). In the grade's top of
 release 1.2 the table write registers came 44.4 ps ahead of the mean (run
 R15), 1.1 ps inside the bar. The base's tree is built afresh from its own
-placement, and its worst port register is `u_results.res_last`, 34.0 ps after
-the mean at SS (24.7 ps at TT, 18.6 ps at FF), so the top base keeps 11.5 ps
-to the bar and the changed top, at 34.1 ps, 11.3 ps (run R18). The tile's
+placement, and its worst port register is `u_results.res_last`, 31.9 ps after
+the mean at SS (23.2 ps at TT, 17.5 ps at FF), so the top base keeps 13.6 ps
+to the bar and the changed top, at 32.0 ps, 13.5 ps (run R19; 34.0 ps in
+R18, with the same tree, routed anew behind the spare stage). The tile's
 port registers lie within 4.4 ps of their mean.

@@ -16,11 +16,12 @@ did not reach global or detailed routing. Slack and area of R7 to R13 are the
 top's; the tile's are those of R5, which R7, R10 and R11 repeated. R14 and R15
 are the 1,100 MHz grade at 909 ps, whose rows give each level apart; R14's top
 row gives the flow's own report of its last layout, which R15 repeated, and
-R15's rows the sign-off's figures. R16 to R18 are release 1.3: R16's rows
+R15's rows the sign-off's figures. R16 to R19 are release 1.3: R16's rows
 give the flow's own report of the last layouts (the top's worst path there is
-an output that the sign-off times 35 ps looser, plan section 9.1), and R17's
-and R18's the sign-off's, R18's top row that of the changed top. The runs are
-listed below.
+an output that the sign-off times 35 ps looser, plan section 9.1), and R17's,
+R18's and R19's the sign-off's, R18's and R19's top rows those of the
+changed top.
+The runs are listed below.
 
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
 Run   Level      Stage reached   WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2)   Record
@@ -47,4 +48,6 @@ R16   txc_top    1.3 change      -3.7       -3.7       +8.8       0          0  
 R17   txc_top    1.3 sign-off    +26.8      0          +11.2      0          0       2,366.1      r17_release_try.rst
 R18   txc_tile   release 1.3     +39.8      0          +4.4       0          0       2,994.5      r18_release.rst
 R18   txc_top    release 1.3     +23.0      0          +6.0       0          0       2,367.5      r18_release.rst
+R19   txc_tile   release 1.3     +39.8      0          +4.4       0          0       2,994.5      r19_release.rst
+R19   txc_top    release 1.3     +31.6      0          +4.2       0          0       2,369.1      r19_release.rst
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================

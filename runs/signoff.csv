@@ -113,33 +113,33 @@ txc_top_1100_metal,bench_idle_start_ns,3376.56
 txc_top_1100_metal,bench_latency_cycles,17
 txc_top_1100_metal,bench_pixels_per_cycle,8
 txc_top_1100_metal,bench_turnaround_cycles,1366
-txc_top_1100_metal,cell_area_um2,2367.51
+txc_top_1100_metal,cell_area_um2,2369.06
 txc_top_1100_metal,core_area_um2,78550
 txc_top_1100_metal,die_area_um2,79840.1
 txc_top_1100_metal,excepted_endpoints,0
 txc_top_1100_metal,exceptions,2
-txc_top_1100_metal,hold_slack_ns,0.006014
+txc_top_1100_metal,hold_slack_ns,0.004232
 txc_top_1100_metal,period_ns,0.909
-txc_top_1100_metal,power_mw,131.36
-txc_top_1100_metal,setup_slack_ns,0.023032
+txc_top_1100_metal,power_mw,131.363
+txc_top_1100_metal,setup_slack_ns,0.031642
 txc_top_1100_metal,synth_cells,8633
 txc_top_1100_metal,timed_endpoints,11538
-txc_top_1100_metal,wire_length_um,370140
+txc_top_1100_metal,wire_length_um,373131
 txc_top_1100_spares,bench_cycles,13614
 txc_top_1100_spares,bench_idle_end_ns,12476.6
 txc_top_1100_spares,bench_idle_start_ns,3376.56
 txc_top_1100_spares,bench_latency_cycles,17
 txc_top_1100_spares,bench_pixels_per_cycle,8
 txc_top_1100_spares,bench_turnaround_cycles,1366
-txc_top_1100_spares,cell_area_um2,2367.51
+txc_top_1100_spares,cell_area_um2,2369.06
 txc_top_1100_spares,core_area_um2,78550
 txc_top_1100_spares,die_area_um2,79840.1
 txc_top_1100_spares,excepted_endpoints,0
 txc_top_1100_spares,exceptions,2
-txc_top_1100_spares,hold_slack_ns,0.006002
+txc_top_1100_spares,hold_slack_ns,0.004182
 txc_top_1100_spares,period_ns,0.909
-txc_top_1100_spares,power_mw,131.358
-txc_top_1100_spares,setup_slack_ns,0.024174
+txc_top_1100_spares,power_mw,131.361
+txc_top_1100_spares,setup_slack_ns,0.031615
 txc_top_1100_spares,synth_cells,8563
 txc_top_1100_spares,timed_endpoints,11534
-txc_top_1100_spares,wire_length_um,369594
+txc_top_1100_spares,wire_length_um,372588
