@@ -184,3 +184,37 @@ Both LEFs are byte-identical to release 1.2's. The grade's 1.2 levels that
 the target rebuilt have the same routed netlists and SPEFs as R15's, byte
 for byte. The manifest names commit 30bc017 and one changed path,
 runs/signoff.csv, which the first target's `--record` had rewritten.
+
+6. Releases 1.1 and 1.2 from the same commit
+============================================
+
+Behind the hand-off target, the same clone ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` (101 minutes, exit status 0), which reused the 1.0
+tile and the 1.1 top that the first target had built, signed them off and
+ran every own check on them::
+
+  SIGNOFF PASS txc_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN txc_top-eco (not signed off): 28 passed; open: mutants; not applicable: lock, antenna, rebuilt, faults, record
+
+These are R13's verdicts. The two fewer passes than R15's reading of the
+same configurations are `lock` and `record`, which have nothing to judge in
+a clone outside the project's home (no copy of the specification's lock to
+compare with, and `--record` writes the figures rather than comparing
+them). The figures that `--record` wrote for `txc_tile` and `txc_top-eco`
+are R13's, row for row (tile setup +49.7 ps, hold +8.1 ps, 6.35 mW; top
+setup +75.1 ps, hold +7.5 ps, 122.3 mW), and the own checks gave R13's
+figures: flat timing +43.3 ps at SS and +7.2 ps at FF in both modes, idle
+7.00% of the workload and 7.58% with the memories (an estimate), scan shift
+through every chain, four-state reset, the floorplan check on both levels,
+no memory clock edge in the idle window.
+
+Then `make signoff-1100 THREADS=8 SIGNOFF_FLAGS=--record` reused the grade's
+1.2 levels that the hand-off target had built, and signed them off::
+
+  SIGNOFF PASS txc_tile_1100: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN txc_top_1100 (not signed off): 28 passed; open: mutants; not applicable: lock, antenna, rebuilt, faults, record
+
+These are R15's verdicts, again with `lock` and `record` not applicable in
+the clone, and the figures that `--record` wrote are R15's, row for row
+(tile setup +45.7 ps, hold +6.3 ps, 7.02 mW; top setup +45.3 ps, hold
++11.5 ps, 130.3 mW).
