@@ -217,4 +217,9 @@ Then `make signoff-1100 THREADS=8 SIGNOFF_FLAGS=--record` reused the grade's
 These are R15's verdicts, again with `lock` and `record` not applicable in
 the clone, and the figures that `--record` wrote are R15's, row for row
 (tile setup +45.7 ps, hold +6.3 ps, 7.02 mW; top setup +45.3 ps, hold
-+11.5 ps, 130.3 mW).
++11.5 ps, 130.3 mW). The target ended in 94 minutes with exit status 0, and
+its own checks gave R15's figures: flat timing +37.7 ps at SS and +8.1 ps at
+FF in both modes, idle 7.07% of the workload (4.44 of 62.80 mW) and 7.43%
+with the memories (an estimate), SLVT 1.9% in the tile and 6.8% at the top,
+scan shift through every chain, four-state reset, the floorplan check on both
+levels, the load-enable runs, no memory clock edge in the idle window.
