@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
+.PHONY: FORCE ci maintenance-sources probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-spares top-spares tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
@@ -986,6 +986,38 @@ handoff-1.3:
 	$(MAKE) grade-tile-views grade-top-views
 	$(MAKE) metal-handoff \
 	  HANDOFF_REFERENCE="$(GRADE_TILE)/views/txc_tile.lef $(GRADE_TOP)/views/txc_top.lef"
+
+# ======================================================================
+# Maintenance releases 1.1.1, 1.2.1 and 1.3.1
+# ======================================================================
+
+# The patches in eco/maintenance apply after the released ones, to copies
+# of the 1.1 sources (releases 1.1.1 and 1.2.1) and of the 1.3 sources
+# (release 1.3.1). The released copies under build/eco and build/eco_1.3
+# stay as they are.
+MAINT_PATCHES := $(sort $(wildcard eco/maintenance/*.patch))
+MAINT_11      := $(BUILD)/eco_1.1.1
+MAINT_13      := $(BUILD)/eco_1.3.1
+
+$(MAINT_11)/sources.sha: $(ECO)/patched FORCE
+	$(call stamp,$(ECO)/sources.sha $(MAINT_PATCHES),)
+
+$(MAINT_13)/sources.sha: $(ECO13)/patched FORCE
+	$(call stamp,$(ECO13)/sources.sha $(MAINT_PATCHES),)
+
+$(MAINT_11)/patched: $(MAINT_11)/sources.sha
+	rm -rf $(MAINT_11)/rtl $(MAINT_11)/tests $(MAINT_11)/tb $(MAINT_11)/models
+	cp -r $(ECO)/rtl $(ECO)/tests $(ECO)/tb $(ECO)/models $(MAINT_11)/
+	for patch in $(MAINT_PATCHES); do patch -d $(MAINT_11) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(MAINT_13)/patched: $(MAINT_13)/sources.sha
+	rm -rf $(MAINT_13)/rtl $(MAINT_13)/tests $(MAINT_13)/tb $(MAINT_13)/models
+	cp -r $(ECO13)/rtl $(ECO13)/tests $(ECO13)/tb $(ECO13)/models $(MAINT_13)/
+	for patch in $(MAINT_PATCHES); do patch -d $(MAINT_13) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+maintenance-sources: $(MAINT_11)/patched $(MAINT_13)/patched
 
 # ======================================================================
 # Bump probe
