@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci maintenance-sources probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
+.PHONY: FORCE ci maintenance-sources maintenance-final signoff-1.1.1 signoff-1.2.1 signoff-1.3.1 handoff-1.1.1 handoff-1.2.1 handoff-1.3.1 r111-% r121-% r131-% probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-spares top-spares tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
@@ -447,6 +447,21 @@ CHECK_SOURCES     := $(BUILD)/eco_1.3
 CHECK_SOURCE_DEPS := $(BUILD)/eco_1.3/patched
 CHECK_CONFIG      := signoff/txc_top_1100_metal.toml
 IDLE_TOTAL_LIMIT  := 15
+else ifeq ($(notdir $(CHECK_TOP)),top_111)
+CHECK_SOURCES     := $(BUILD)/eco_1.1.1
+CHECK_SOURCE_DEPS := $(BUILD)/eco_1.1.1/patched
+CHECK_CONFIG      := signoff/txc_top_111.toml
+IDLE_TOTAL_LIMIT  := 15
+else ifeq ($(notdir $(CHECK_TOP)),top_121)
+CHECK_SOURCES     := $(BUILD)/eco_1.1.1
+CHECK_SOURCE_DEPS := $(BUILD)/eco_1.1.1/patched
+CHECK_CONFIG      := signoff/txc_top_121.toml
+IDLE_TOTAL_LIMIT  := 15
+else ifeq ($(notdir $(CHECK_TOP)),top_131)
+CHECK_SOURCES     := $(BUILD)/eco_1.3.1
+CHECK_SOURCE_DEPS := $(BUILD)/eco_1.3.1/patched
+CHECK_CONFIG      := signoff/txc_top_131.toml
+IDLE_TOTAL_LIMIT  := 15
 else
 CHECK_SOURCES     := .
 CHECK_SOURCE_DEPS :=
@@ -715,7 +730,11 @@ check-load-enables: $(CHECK_SOURCE_DEPS)
 # idle against workload standard-cell power on the routed netlists
 ACTIVITY   := $(CHECK_BUILD)/activity
 SIMULATE   := tools/simulate.sh
-CHECK_BENCH = $(if $(filter top_1100_metal,$(notdir $(CHECK_TOP))),$(ECO13)/tb/txc_model.sv $(ECO13)/tb/txc_tb.sv,tb/txc_model.sv tb/txc_tb.sv)
+MAINT_TOPS  := top_111 top_121 top_131
+CHECK_BENCH = $(if $(filter top_1100_metal $(MAINT_TOPS),$(notdir $(CHECK_TOP))),$(CHECK_SOURCES)/tb/txc_model.sv $(CHECK_SOURCES)/tb/txc_tb.sv,tb/txc_model.sv tb/txc_tb.sv)
+# The maintenance benches mark the workload's sustained window, which
+# only a value dump can be cut to.
+WORKLOAD_ACTIVITY = $(ACTIVITY)/$(if $(filter $(MAINT_TOPS),$(notdir $(CHECK_TOP))),workload.vcd,workload.saif)
 bench_gate = SIM_TOP=txc_tb SIM_GATE=1 SIM_SECONDS=3600 \
              SIM_FILES="rtl/txc_pkg.sv $(CHECK_TOP_FINAL)/txc_top.v $(TILE_FINAL)/txc_tile.v $(CHECK_BENCH)" \
              SIM_LIBRARIES="$$(cat $(ACTIVITY)/cells.txt) models/fakeram_256x64.v models/fakeregfile_64x64.v"
@@ -727,10 +746,13 @@ $(ACTIVITY)/cells.txt:
 $(ACTIVITY)/workload.saif: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def $(CHECK_BENCH) $(ACTIVITY)/cells.txt $(CHECK_SOURCE_DEPS)
 	$(bench_gate) SIM_LOG=$(ACTIVITY)/workload.log SIM_SAIF=$@ SIM_PLUSARGS="+test=workload +period_ns=$(CLOCK_PERIOD_NS)" $(SIMULATE)
 
+$(ACTIVITY)/workload.vcd: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def $(CHECK_BENCH) $(ACTIVITY)/cells.txt $(CHECK_SOURCE_DEPS)
+	$(bench_gate) SIM_LOG=$(ACTIVITY)/workload.log SIM_VCD=$@ SIM_PLUSARGS="+test=workload +period_ns=$(CLOCK_PERIOD_NS)" $(SIMULATE)
+
 $(ACTIVITY)/idle.vcd: $(CHECK_TOP_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.def $(CHECK_BENCH) $(ACTIVITY)/cells.txt $(CHECK_SOURCE_DEPS)
 	$(bench_gate) SIM_LOG=$(ACTIVITY)/idle.log SIM_VCD=$@ SIM_PLUSARGS="+test=idle +period_ns=$(CLOCK_PERIOD_NS)" $(SIMULATE)
 
-check-idle-power: $(ACTIVITY)/workload.saif $(ACTIVITY)/idle.vcd
+check-idle-power: $(WORKLOAD_ACTIVITY) $(ACTIVITY)/idle.vcd
 	BUILD=$(abspath $(CHECK_BUILD)) scripts/check_idle_power.sh $(if $(IDLE_TOTAL_LIMIT),--total-limit $(IDLE_TOTAL_LIMIT)) --period $(CLOCK_PERIOD_NS) --design txc_top --scope txc_tb/dut --sdc $(TOP_SDC) --spef $(CHECK_TOP_FINAL)/txc_top.spef \
 	  $(foreach k,0 1 2 3 4 5 6 7,--spef u_tile$(k)=$(TILE_FINAL)/txc_tile.spef) \
 	  --workload $< $(ACTIVITY)/workload.log --idle $(ACTIVITY)/idle.vcd $(ACTIVITY)/idle.log \
@@ -1012,12 +1034,145 @@ $(MAINT_11)/patched: $(MAINT_11)/sources.sha
 	touch $@
 
 $(MAINT_13)/patched: $(MAINT_13)/sources.sha
-	rm -rf $(MAINT_13)/rtl $(MAINT_13)/tests $(MAINT_13)/tb $(MAINT_13)/models
-	cp -r $(ECO13)/rtl $(ECO13)/tests $(ECO13)/tb $(ECO13)/models $(MAINT_13)/
+	rm -rf $(MAINT_13)/rtl $(MAINT_13)/tests $(MAINT_13)/tb $(MAINT_13)/models $(MAINT_13)/doc
+	cp -r $(ECO13)/rtl $(ECO13)/tests $(ECO13)/tb $(ECO13)/models $(ECO13)/doc $(MAINT_13)/
 	for patch in $(MAINT_PATCHES); do patch -d $(MAINT_13) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 maintenance-sources: $(MAINT_11)/patched $(MAINT_13)/patched
+
+# Each maintenance top is its release's routed top with the mend of
+# eco/maintenance (plan section 11): on release 1.3's changed top in
+# metal alone, on spare cells; on the 1.1 and 1.2 tops as new cells
+# beside the result flops, every base cell in place. The rules below run
+# for one release at a time, under the variables that r111-TARGET,
+# r121-TARGET and r131-TARGET set, as grade-TARGET does for the grade.
+MAINT_TOP     ?= $(BUILD)/top_111
+MAINT_BASE    ?= $(TOP_ECO)
+MAINT_MAP     ?= eco/maintenance/result_fields_cells.tcl
+MAINT_CELLS   ?= new
+MAINT_SOURCES ?= $(MAINT_11)
+MAINT_ROUTE   := $(MAINT_TOP)/route
+MAINT_FINAL   := $(MAINT_TOP)/final
+MAINT_RTL      = $(patsubst rtl/%,$(MAINT_SOURCES)/rtl/%,$(TOP_SOURCES))
+
+MAINT_111_VARS = MAINT_TOP=$(BUILD)/top_111 CHECK_TOP=$(BUILD)/top_111 HANDOFF=$(BUILD)/handoff_1.1.1
+MAINT_121_VARS = $(GRADE_VARS) MAINT_TOP=$(BUILD)/top_121 CHECK_TOP=$(BUILD)/top_121 HANDOFF=$(BUILD)/handoff_1.2.1 \
+                 MAINT_BASE=$(GRADE_TOP)
+MAINT_131_VARS = $(SPARES_VARS) MAINT_TOP=$(BUILD)/top_131 CHECK_TOP=$(BUILD)/top_131 HANDOFF=$(BUILD)/handoff_1.3.1 \
+                 MAINT_BASE=$(METAL) MAINT_MAP=eco/maintenance/result_fields_spares.tcl MAINT_CELLS=spares \
+                 MAINT_SOURCES=$(MAINT_13)
+
+r111-%: FORCE
+	$(MAKE) $* $(MAINT_111_VARS)
+
+r121-%: FORCE
+	$(MAKE) $* $(MAINT_121_VARS)
+
+r131-%: FORCE
+	$(MAKE) $* $(MAINT_131_VARS)
+
+# the patched RTL synthesized, which the sign-off compares the change with
+$(MAINT_TOP)/synth/inputs.sha: $(MAINT_SOURCES)/patched $(TILE_VIEWS)/txc_tile_SS.lib FORCE
+	$(call stamp,$(MAINT_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE) $(TOP_KEEP_NETS))
+
+$(MAINT_TOP)/synth/txc_top.v: $(MAINT_TOP)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	SYNTH_TOP=txc_top SYNTH_OUT_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_RTL="$(MAINT_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_HELPER_DIR=$(SDC_HELPER) \
+	SYNTH_KEEP_NETS="$(TOP_KEEP_NETS)" $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+
+# the change on the routed release top
+$(MAINT_ROUTE)/inputs.sha: $(MAINT_BASE)/route/fill.odb FORCE
+	$(call stamp,$(MAINT_BASE)/route/fill.odb $(MAINT_MAP) flow/maintenance_eco.tcl $(TOP_STAGE_SCRIPTS),$(TOP_LIBS) $(MAINT_CELLS))
+
+$(MAINT_ROUTE)/fill.odb: $(MAINT_ROUTE)/inputs.sha
+	mkdir -p $(MAINT_TOP)/report/change $(MAINT_FINAL)
+	$(top_route_env) LOG_DIR=$(MAINT_ROUTE) FINAL_DEF=$(MAINT_FINAL)/txc_top.def STAGE=maintenance_eco \
+	IN_DB=$(MAINT_BASE)/route/fill.odb ECO_MAP=$(MAINT_MAP) ECO_CELLS=$(MAINT_CELLS) OUT_DB=$@ \
+	REPORT_DIR=$(MAINT_TOP)/report/change $(LAYOUT) flow/maintenance_eco.tcl 2>&1 | tee $(MAINT_ROUTE)/maintenance_eco.log
+
+$(MAINT_FINAL)/txc_top.def $(MAINT_FINAL)/txc_top.v: $(MAINT_ROUTE)/fill.odb ;
+
+$(MAINT_FINAL)/txc_top.spef: $(MAINT_ROUTE)/fill.odb flow/extract.tcl $(TOP_STAGE_SCRIPTS)
+	$(top_route_env) LOG_DIR=$(MAINT_ROUTE) STAGE=extract IN_DB=$< OUT_SPEF=$@ $(LAYOUT) flow/extract.tcl 2>&1 | tee $(MAINT_ROUTE)/extract.log
+
+$(MAINT_TOP)/report/final/summary_%.txt: $(MAINT_FINAL)/txc_top.spef flow/final_report.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEW_FILES)
+	mkdir -p $(@D)
+	$(top_base) LOG_DIR=$(@D) STAGE=report_$* CLOCK_TREE_BUILT=1 IN_DB=$(MAINT_ROUTE)/fill.odb SPEF=$< \
+	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call top_corner_libs,$(call corner_of,$*))" \
+	SDC=$(call top_mode_sdc,$(call mode_of,$*)) REPORT_DIR=$(@D) \
+	$(LAYOUT) flow/final_report.tcl 2>&1 | tee $(@D)/report_$*.log
+
+$(MAINT_TOP)/report/final/change_%.txt: $(MAINT_FINAL)/txc_top.spef flow/change_report.tcl $(TOP_STAGE_SCRIPTS) $(TILE_VIEW_FILES)
+	mkdir -p $(@D)
+	$(top_base) LOG_DIR=$(@D) STAGE=change_$* CLOCK_TREE_BUILT=1 IN_DB=$(MAINT_ROUTE)/fill.odb SPEF=$< \
+	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIB_FILES="$(call top_corner_libs,$(call corner_of,$*))" \
+	SDC=$(call top_mode_sdc,$(call mode_of,$*)) REPORT_DIR=$(@D) CHANGE_MAPPING=$(MAINT_TOP)/report/change/mapping.txt \
+	$(LAYOUT) flow/change_report.tcl 2>&1 | tee $(@D)/change_$*.log
+
+$(MAINT_FINAL)/txc_top.gds: $(MAINT_FINAL)/txc_top.def $(TILE_FINAL)/txc_tile.gds flow/gds_merge.py
+	$(call gds_merge,$<,$(TOP_LEFS),$(KIT_GDS) $(TILE_FINAL)/txc_tile.gds,txc_top,$@) 2>&1 | tee $(MAINT_FINAL)/gds_merge.log
+
+$(MAINT_TOP)/txc_top.png: $(MAINT_FINAL)/txc_top.def flow/picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$< PICTURE=$@ $(PICTURE_TOOL) flow/picture.tcl 2>&1 | tee $(MAINT_FINAL)/picture.log
+
+$(MAINT_TOP)/change.png: $(MAINT_FINAL)/txc_top.def flow/spares_picture.tcl
+	LEF_FILES="$(TOP_LEFS)" DEF=$< CHANGE_MAPPING=$(MAINT_TOP)/report/change/mapping.txt PICTURE=$@ \
+	$(PICTURE_TOOL) flow/spares_picture.tcl 2>&1 | tee $(MAINT_FINAL)/change_picture.log
+
+maintenance-final: $(MAINT_TOP)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(MAINT_TOP)/report/final/summary_$(run).txt) \
+                   $(foreach run,$(CHANGE_REPORT_RUNS),$(MAINT_TOP)/report/final/change_$(run).txt) \
+                   $(MAINT_FINAL)/txc_top.gds $(MAINT_TOP)/synth/txc_top.v
+
+# Each release target builds the release's levels and its maintenance
+# top, signs off its tile and that top one at a time, and runs every own
+# check on them. Every level and check runs even when one fails, and the
+# target fails at the end if any did.
+MAINT_FAILED = $(BUILD)/signoff_$(1).failed
+
+signoff-1.1.1:
+	$(MAKE) release-1.1-levels
+	$(MAKE) r111-maintenance-final
+	rm -f $(call MAINT_FAILED,1.1.1)
+	for config in txc_tile txc_top_111; do \
+	  signoff run -j $(THREADS) signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$config" >> $(call MAINT_FAILED,1.1.1); \
+	done
+	$(MAKE) -k $(addprefix r111-,$(SIGNOFF_CHECKS)) || echo "own checks" >> $(call MAINT_FAILED,1.1.1)
+	@if [ -s $(call MAINT_FAILED,1.1.1) ]; then echo "failed:"; cat $(call MAINT_FAILED,1.1.1); exit 1; fi
+
+signoff-1.2.1:
+	$(MAKE) -j2 release-1.1-levels grade-levels
+	$(MAKE) r121-maintenance-final
+	rm -f $(call MAINT_FAILED,1.2.1)
+	for config in txc_tile_1100 txc_top_121; do \
+	  signoff run -j $(THREADS) signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$config" >> $(call MAINT_FAILED,1.2.1); \
+	done
+	$(MAKE) -k $(addprefix r121-,$(SIGNOFF_CHECKS)) || echo "own checks" >> $(call MAINT_FAILED,1.2.1)
+	@if [ -s $(call MAINT_FAILED,1.2.1) ]; then echo "failed:"; cat $(call MAINT_FAILED,1.2.1); exit 1; fi
+
+signoff-1.3.1:
+	$(MAKE) -j2 release-1.1-levels release-1.3-levels
+	$(MAKE) r131-maintenance-final
+	rm -f $(call MAINT_FAILED,1.3.1)
+	for config in txc_tile_1100_spares txc_top_131; do \
+	  signoff run -j $(THREADS) signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$config" >> $(call MAINT_FAILED,1.3.1); \
+	done
+	$(MAKE) -k $(addprefix r131-,$(SIGNOFF_CHECKS) spare-check) || echo "own checks" >> $(call MAINT_FAILED,1.3.1)
+	@if [ -s $(call MAINT_FAILED,1.3.1) ]; then echo "failed:"; cat $(call MAINT_FAILED,1.3.1); exit 1; fi
+
+# Hand-offs, each with its abstracts checked against its release's.
+handoff-1.1.1:
+	$(MAKE) tile-views top-views
+	$(MAKE) r111-handoff HANDOFF_REFERENCE="$(TILE_VIEWS)/txc_tile.lef $(TOP_VIEWS)/txc_top.lef"
+
+handoff-1.2.1:
+	$(MAKE) grade-tile-views grade-top-views
+	$(MAKE) r121-handoff HANDOFF_REFERENCE="$(GRADE_TILE)/views/txc_tile.lef $(GRADE_TOP)/views/txc_top.lef"
+
+handoff-1.3.1:
+	$(MAKE) grade-tile-views grade-top-views
+	$(MAKE) r131-handoff HANDOFF_REFERENCE="$(GRADE_TILE)/views/txc_tile.lef $(GRADE_TOP)/views/txc_top.lef"
 
 # ======================================================================
 # Bump probe
