@@ -380,15 +380,15 @@ targets with the scan chains balanced) give the figures that the fixes cite.
    * - SR13-9
      - Either packet could go first when a status request meets the start of a statistics packet, so a request near the end of the turnaround had no defined outcome.
      - minor
-     - Release 1.3's specification sends the statistics packet first, as the RTL always has, so the turnaround stays 1,366 cycles.
+     - Release 1.3's specification sends the statistics packet first, as the RTL always has, so the last statistics word stays at n + 1,365 for a `SWATH_END` in cycle n. Section 6.3 gives the header's cycle, n + 21, and defines the meeting by it.
      - bench `statistics` and `status_state`
      - closed
    * - SR13-10
      - The reset section counts cycles after `rst_n` falls and rises loosely, and does not say whether a beat in the first cycle after the reset is counted.
      - minor
-     - Not changed in release 1.3, whose change does not touch reset. The bench `reset` holds the RTL's behaviour. Listed as open for the next specification revision.
-     - bench `reset`
-     - open
+     - Section 7 counts from the cycles r to u - 1 in which `rst_n` is low: beats of cycles r to u are ignored and change no counter, beats are accepted from u + 1, a word due in cycle r leaves, and `res_valid` is low from r + 1. The releases behave so, unchanged.
+     - bench `reset`, and `reset_result` in the maintenance releases
+     - closed
    * - SR13-11
      - Spare flops join clock nets after the tree's slew passes, and their stubs are not bounded.
      - note

@@ -118,8 +118,9 @@ mode.
 =================
 
 `rst_n` is synchronous and active low, and must stay low for at least 8
-cycles with the clock running. Beats on the tap port are ignored while
-`rst_n` is low and in the first cycle after it rises.
+cycles with the clock running. With `rst_n` low in cycles r to u - 1, the
+tap port ignores the beats of cycles r to u and accepts beats from cycle
+u + 1.
 
 Scan is full, with eight chains. Chain k runs from `scan_in[k]` through the
 top's own share of flops and a lockup latch into tile k's four chains, and

@@ -216,6 +216,7 @@ Opcode  Name            Action
 0x05    `STATUS`        request one status word
 ======= =============== ========================================================
 
+`SWATH_START`, `SWATH_END` and `STATUS` ignore the mask, address and payload.
 A `CFG_WRITE` to an address below 0x80 writes that register in every tile of
 the mask. A write to 0x80 or above writes a top register, and the mask is
 ignored. A write to an address that holds no register is accepted and has no
@@ -381,9 +382,11 @@ segment, 3      39 .. 23    0
 =============== =========== ====================================================
 
 The engine is idle again no later than `TURNAROUND_MAX` cycles after the
-`SWATH_END` beat, whatever the data. The turnaround of this design is exactly
-1,366 cycles from the `SWATH_END` beat to the last statistics word. Pixel
-beats during the turnaround are refused and counted as overrun.
+`SWATH_END` beat, whatever the data. For a `SWATH_END` beat in cycle n, the
+last statistics word of this design is at the result pins in cycle n + 1,365.
+The header is at the result pins in cycle n + 21, and a status word whose first
+free cycle (section 6.2) is that cycle meets the start of the packet (section
+6.1). Pixel beats during the turnaround are refused and counted as overrun.
 
 7. Reset
 ========
@@ -393,11 +396,11 @@ There is one clock domain and one reset. `rst_n` must be low for at least
 more, both on the free-running clock, so that every register, gated ones too,
 sees the reset within four edges of the pin.
 
-A reset aborts all traffic in flight. While `rst_n` is low, and in the first
-cycle after it rises, the tap port accepts nothing. The first beat accepted is
-the one in the second cycle after `rst_n` rises. `res_valid` is low from the
-second cycle after `rst_n` falls until the first result or packet of the new
-traffic. A reset of the minimum length, at any time and from any state, leaves:
+A reset aborts all traffic in flight. With `rst_n` low in cycles r to u - 1,
+the tap port ignores the beats of cycles r to u, which change no counter, and
+accepts beats from cycle u + 1. A word due at the result pins in cycle r
+leaves, and `res_valid` is low from cycle r + 1 until the first result or
+packet of the new traffic. A reset of the minimum length, at any time and from any state, leaves:
 
 =================================== ============================================
 Item                                Value after reset
@@ -411,8 +414,9 @@ tile configuration registers        reset values of section 4.2
 every segment entry                 count, sum, sumsq 0, mean 0, limit 1023
 =================================== ============================================
 
-Row buffers and segment tables are not reset. Tables must be loaded before the
-first swath. Row buffers are never read for a window before they have been
+Row buffers and segment tables are not reset. A reset leaves every table row as
+the last accepted `TABLE_WRITE` set it, so the tables are loaded after power-up
+and after a scan test. Row buffers are never read for a window before they have been
 written in the same swath.
 
 8. Tile ports

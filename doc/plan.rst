@@ -78,8 +78,8 @@ cycle and reads the first segment file entry later still.
 The statistics engine spends a fixed number of cycles on each segment, whatever
 the data: the read of all eight tiles, the merge, the mean division, the
 remainder term, the variance division, the square root, the limit, the publish
-and four result words take 84 cycles. With the drain wait, the header and the
-last word the turnaround is 20 + 1 + 16 x 84 + 1 = 1,366 cycles against the
+and four result words take 84 cycles. With the drain wait and the header, the
+turnaround is 20 + 1 + 16 x 84 = 1,365 cycles to the last word against the
 specified bound of 2,500, and `SEGMENTS` = 16 is the longest case.
 
 2.4 Reset length
