@@ -127,3 +127,4 @@ reason = "a lockup latch joins each top chain to its tile's chain, which runs on
 [[fault]]
 patch = "tests/cases/result_fields_unmended_111.patch"
 fails = "bench"
+says  = "res_valid 0 with res_pkt 1"

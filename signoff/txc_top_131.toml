@@ -136,3 +136,4 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/result_fields_unmended_131.patch"
 fails = "bench"
+says  = "res_valid 0 with res_pkt 1"
