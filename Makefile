@@ -1216,6 +1216,7 @@ FORCE:
 # that sets aside power-only mutants needs more memory than the machine
 # has (runs/r4_mutants.rst), and make signoff runs that check there.
 test:
+	$(MAKE) maintenance-sources
 	signoff run signoff/txc_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test_txc_tile
 	signoff run signoff/txc_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff_test_txc_top
 	$(MAKE) eco-sources
@@ -1228,4 +1229,6 @@ test:
 	$(MAKE) grade-tile-early
 	$(MAKE) eco-1.3-sources
 	signoff run signoff/txc_top_1100_metal.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top_1100_metal
+	signoff run signoff/txc_top_111.toml -j $(THREADS) --only lock,design,bench,faults --out $(BUILD)/signoff_test_txc_top_111
+	signoff run signoff/txc_top_131.toml -j $(THREADS) --only lock,design,bench,faults --out $(BUILD)/signoff_test_txc_top_131
 	tests/cases/check_spares_cases.sh

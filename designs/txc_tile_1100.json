@@ -22,12 +22,12 @@
   "bench": {
     "top": "txc_tb",
     "files": [
-      "build/eco/rtl/txc_row_buffer.sv",
-      "build/eco/rtl/txc_segment_table.sv",
-      "build/eco/rtl/txc_top_*.sv",
-      "build/eco/rtl/txc_top.sv",
-      "tb/txc_model.sv",
-      "tb/txc_tb.sv"
+      "build/eco_1.1.1/rtl/txc_row_buffer.sv",
+      "build/eco_1.1.1/rtl/txc_segment_table.sv",
+      "build/eco_1.1.1/rtl/txc_top_*.sv",
+      "build/eco_1.1.1/rtl/txc_top.sv",
+      "build/eco_1.1.1/tb/txc_model.sv",
+      "build/eco_1.1.1/tb/txc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -47,7 +47,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/txc_model.sv",
+  "model": "build/eco_1.1.1/tb/txc_model.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

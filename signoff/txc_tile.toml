@@ -11,6 +11,17 @@ def   = "build/tile/final/txc_tile.def"
 gds   = "build/tile/final/txc_tile.gds"
 
 # ======================================================================
+# Power
+# ======================================================================
+
+# The workload run marks a window of full-rate lines past the sixth line
+# of a swath, so power is that of sustained traffic. The bench is that of
+# the maintenance releases, which marks it.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ======================================================================
 # Modes
 # ======================================================================
 

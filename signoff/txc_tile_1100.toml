@@ -22,6 +22,17 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "the 1,100 MHz grade takes the place of the release 1.1 tile, so its outline, pins and pin order stay those of the 1.1 tile (plan section 9)"
 
 # ======================================================================
+# Power
+# ======================================================================
+
+# The workload run marks a window of full-rate lines past the sixth line
+# of a swath, so power is that of sustained traffic. The bench is that of
+# the maintenance releases, which marks it.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ======================================================================
 # Modes
 # ======================================================================
 

@@ -30,6 +30,17 @@ reason = "the spare tile of release 1.3 takes the place of the release 1.1 tile,
 # the spare flops sit in the scan chains like every other flop.
 
 # ======================================================================
+# Power
+# ======================================================================
+
+# The workload run marks a window of full-rate lines past the sixth line
+# of a swath, so power is that of sustained traffic. The bench is that of
+# the maintenance releases, which marks it.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ======================================================================
 # Modes
 # ======================================================================
 
