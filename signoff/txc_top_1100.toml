@@ -27,9 +27,9 @@ reason = "the 1,100 MHz grade takes the place of the release 1.1 top, so its out
 # Goals of the grade
 # ======================================================================
 
-# plan section 9.6: the sustained workload's power at 1,100 MHz, against
-# 122.3 mW for release 1.1 (run R13), with 10% for the faster clock and
-# an allowance for SLVT and upsizing
+# plan section 9.8: the grade's goal, here on the power of the whole
+# workload run, by which this release was signed off; the maintenance
+# releases take the sustained window (plan section 11.3)
 [[goal]]
 figure = "power_mw"
 max    = 140

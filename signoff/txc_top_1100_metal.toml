@@ -24,12 +24,9 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "the status state field is a metal-only change on the spare top of release 1.3: its cells, fill, pins, outline and the grid's M8 and M9 stay those of the base (plan section 10.3)"
 
 # ======================================================================
-# Goals of the grade
+# Goals of the change and the grade
 # ======================================================================
 
-# plan section 9.6: the sustained workload's power at 1,100 MHz, against
-# 122.3 mW for release 1.1 (run R13), with 10% for the faster clock and
-# an allowance for SLVT and upsizing
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -52,6 +49,9 @@ max    = 0
 figure = "nets_rerouted"
 max    = 100
 
+# plan section 9.8: the grade's goal, here on the power of the whole
+# workload run, by which this release was signed off; the maintenance
+# releases take the sustained window (plan section 11.3)
 [[goal]]
 figure = "power_mw"
 max    = 140

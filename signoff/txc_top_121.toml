@@ -50,7 +50,7 @@ max    = 0
 figure = "nets_rerouted"
 max    = 30
 
-# plan section 9.6: the grade's power goal
+# plan section 9.8: the grade's power goal, on the sustained window
 [[goal]]
 figure = "power_mw"
 max    = 140
