@@ -709,6 +709,21 @@ check-flat-timing: $(CHECK_TOP_FINAL)/txc_top.spef $(TILE_FINAL)/txc_tile.spef
 	BUILD=$(abspath $(CHECK_BUILD)) FLAT_FUNC_SDC=$(TOP_SDC) scripts/check_flat_timing.sh $(CHECK_TOP_FINAL)/txc_top.v $(CHECK_TOP_FINAL)/txc_top.spef \
 	  $(TILE_FINAL)/txc_tile.v $(TILE_FINAL)/txc_tile.spef
 
+# a hold check on every scan hop of both routed levels in shift mode at
+# FF, the tile by its timing view at the top
+SHIFT_HOPS := $(CHECK_BUILD)/shift_hops
+
+check-shift-hops: $(TILE_FINAL)/txc_tile.spef $(CHECK_TOP_FINAL)/txc_top.spef $(TILE_VIEWS)/txc_tile_FF.lib
+	mkdir -p $(SHIFT_HOPS)
+	status=0; \
+	LEVEL=txc_tile NETLIST=$(TILE_FINAL)/txc_tile.v SPEF=$(TILE_FINAL)/txc_tile.spef SDC=$(TILE_SHIFT_SDC) \
+	LIB_FILES="$(call corner_libs,FF)" sta -no_init -no_splash -exit scripts/check_shift_hops.tcl 2>&1 \
+	  | tee $(SHIFT_HOPS)/txc_tile.log | grep '^SHIFT HOPS' || status=1; \
+	LEVEL=txc_top NETLIST=$(CHECK_TOP_FINAL)/txc_top.v SPEF=$(CHECK_TOP_FINAL)/txc_top.spef SDC=$(TOP_SHIFT_SDC) \
+	LIB_FILES="$(call top_corner_libs,FF)" sta -no_init -no_splash -exit scripts/check_shift_hops.tcl 2>&1 \
+	  | tee $(SHIFT_HOPS)/txc_top.log | grep '^SHIFT HOPS' || status=1; \
+	exit $$status
+
 # load enables of the window path (plan section 5.3), read inside the RTL
 # hierarchy, which the sign-off's flattened mutant netlist does not keep
 LOAD_ENABLE_RUNS := "+test=idle" "+test=packets" "+test=reset" "+test=random +seed=1"

@@ -25,9 +25,23 @@ set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells
 
-# Shift mode holds scan_en high, which puts every scan flop on its scan
-# input and holds the clock gates open.
-set_case_analysis 1 [get_ports scan_en]
+# ======================================================================
+# Scan
+# ======================================================================
+
+# The top's own scan flops, and the tiles' too where their netlists are
+# linked in. The synthesized netlist has plain flops only, since scan
+# flops replace them after the floorplan, so nothing is held there.
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  # Shift mode holds each scan flop's SE pin at 1 and leaves scan_en free,
+  # to be timed as an input. Held at 1, scan_en would turn each clock
+  # gate's clock arc into the kit's conditional arc, which passes no
+  # rising edge, and leave every register behind a gate untimed.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+} elseif {![llength [get_cells -hierarchical -quiet -filter "ref_name =~ DFF*"]]} {
+  error "shift mode: no scan flop (SDF*) in the design"
+}
 
 # ======================================================================
 # Drivers and loads
@@ -44,7 +58,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set input_ports [get_ports {rst_n tap_valid tap_pkt tap_last tap_data[*] scan_in[*]}]
+set input_ports [get_ports {rst_n tap_valid tap_pkt tap_last tap_data[*] scan_in[*] scan_en}]
 set output_ports [all_outputs]
 
 set_input_delay  {*}$outside -max 5000 $input_ports

@@ -110,9 +110,13 @@ takes half of the 10 ns period. Every minimum delay is 0 ps,
 so the chip's hold repair must hold each input for the block's hold time
 given in the FF view.
 
-`scan_en` is held at 0 in the functional mode and at 1 in the shift mode by
-case analysis. It is a static signal and has no timing of its own in either
-mode.
+`scan_en` is held at 0 in the functional mode by case analysis. The shift
+mode holds the SE pin of every scan flop at 1 instead and times `scan_en` as
+an input with the 5 ns shift budget, because the kit's clock gates pass no
+rising edge in a timer once their test enable is held at 1. With the
+delivered shift constraints every scan hop, lockup latch and chain join has a
+hold check, in the block's own analysis and in a flat one over the tile
+netlists.
 
 4. Reset and test
 =================

@@ -72,8 +72,7 @@ run_one() {
   local prefix=$build/${mode}_${check}_$corner
   LIB_FILES="$(corner_libs "$corner" | tr '\n' ' ')" \
   TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef TILE_NETLIST=$tile_netlist TILE_SPEF=$tile_spef \
-  TILE_INSTANCES="$tiles" SDC=$(mode_sdc $mode) CHECK=$check REPORT=$prefix \
-  SCAN_CASE_ON_FLOPS=$([[ $mode == shift ]] && echo 1 || echo 0) \
+  TILE_INSTANCES="$tiles" SDC=$(mode_sdc $mode) MODE=$mode CHECK=$check REPORT=$prefix \
   timeout 3600 sta -no_init -no_splash -exit "$root/scripts/flat_timing.tcl" > "$prefix.log" 2>&1
 }
 

@@ -342,8 +342,9 @@ proc gds_has_structure {file level} {
 # ======================================================================
 
 # The SDC runs in a safe interpreter whose commands only record the
-# ports that each one names. A command without a stub below, or a
-# source of any file but the sign-off's helper, stops the run.
+# ports that each one names. Queries of cells and pins name no port and
+# are recorded apart. A command without a stub below, or a source of any
+# file but the sign-off's helper, stops the run.
 proc sdc_collection {kind args} {
   foreach argument $args {
     if {[string index $argument 0] eq "-"} {
@@ -352,6 +353,11 @@ proc sdc_collection {kind args} {
   }
   set handle "$kind:[llength $::sdc_collections]"
   lappend ::sdc_collections $handle [concat {*}$args]
+  return $handle
+}
+proc sdc_objects {kind args} {
+  set handle "$kind:[llength $::sdc_collections]"
+  lappend ::sdc_collections $handle $args
   return $handle
 }
 proc sdc_command {command args} {
@@ -373,6 +379,9 @@ proc read_sdc {file} {
   set child [interp create -safe]
   foreach kind {ports clocks lib_cells} {
     interp alias $child get_$kind {} sdc_collection $kind
+  }
+  foreach kind {cells pins} {
+    interp alias $child get_$kind {} sdc_objects $kind
   }
   interp alias $child all_inputs  {} sdc_value inputs:all
   interp alias $child all_outputs {} sdc_value outputs:all
@@ -599,7 +608,7 @@ proc check_level {bundle level} {
     set covered [dict create create_clock {} set_case_analysis {} set_input_delay {} set_output_delay {}]
     foreach entry $commands {
       lassign $entry command handle
-      if {![dict exists $directions $command]} continue
+      if {![dict exists $directions $command] || [string match pins:* $handle]} continue
       if {![dict exists $named $handle]} {
         fault "$view: $command names no ports"
         continue

@@ -9,13 +9,18 @@
 # boundary as one, without the tile's timing view in between.
 #
 # Environment: LIB_FILES, TOP_NETLIST, TILE_NETLIST, TOP_SPEF, TILE_SPEF,
-# TILE_INSTANCES, SDC, CHECK (setup or hold), REPORT (file prefix).
+# TILE_INSTANCES, SDC, MODE (func or shift), CHECK (setup or hold),
+# REPORT (file prefix).
 
-foreach name {LIB_FILES TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TILE_INSTANCES SDC CHECK REPORT} {
+foreach name {LIB_FILES TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TILE_INSTANCES SDC MODE CHECK REPORT} {
   if {![info exists ::env($name)]} {
     puts "FLAT ERROR: $name is not set"
     exit 2
   }
+}
+if {$::env(MODE) ni {func shift}} {
+  puts "FLAT ERROR: MODE is $::env(MODE), not func or shift"
+  exit 2
 }
 set check $::env(CHECK)
 if {$check ni {setup hold}} {
@@ -48,25 +53,32 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# In shift mode the constraints hold scan_en at 1 by case analysis. A
-# clock gate whose test enable is held at 1 passes no clock edge here,
-# which would leave every register behind a gate untimed; the value is
-# therefore held at the scan flops' SE pins alone, and the gates pass
-# the clock as in functional mode.
-if {[info exists ::env(SCAN_CASE_ON_FLOPS)] && $::env(SCAN_CASE_ON_FLOPS)} {
-  unset_case_analysis [get_ports scan_en]
-  set se_pins {}
-  foreach flop [all_registers -edge_triggered -cells] {
-    set pin [get_pins -quiet [get_full_name $flop]/SE]
-    if {$pin ne ""} {
-      lappend se_pins $pin
-    }
-  }
-  if {![llength $se_pins]} {
+# In shift mode the constraints must hold every scan flop, the tiles'
+# included, on its scan input, and leave each clock gate's test enable
+# free. A gate whose test enable is held at 1 passes no rising edge.
+if {$::env(MODE) eq "shift"} {
+  set scan_enables [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"] \
+                      -filter "name == SE"]
+  if {![llength $scan_enables]} {
     puts "FLAT ERROR: no scan flop SE pin"
     exit 2
   }
-  set_case_analysis 1 $se_pins
+  set free 0
+  foreach pin $scan_enables {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} {
+      incr free
+    }
+  }
+  if {$free} {
+    puts "FLAT ERROR: $free of [llength $scan_enables] scan flops are not held on their scan input"
+    exit 2
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      puts "FLAT ERROR: the test enable [get_full_name $pin] is held at 1"
+      exit 2
+    }
+  }
 }
 
 # every edge-triggered register must see a clock
