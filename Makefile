@@ -904,9 +904,11 @@ spares-%: FORCE
 
 # Spare cells of both levels by kind, tied and unloaded, and within the
 # plan's distance of every cell (plan section 10.2). On the changed top,
-# the spares that the change took are exempt from the tie and load rules.
+# the spares that the change took are exempt from the tie and load rules,
+# and on the 1.3.1 top those of the maintenance change too.
 SPARE_MAP_REPORT = $(METAL)/report/change/mapping.txt
-SPARES_USED = $(if $(filter top_1100_metal,$(notdir $(CHECK_TOP))),--used $$(awk 'NR > 1 {print $$3}' $(SPARE_MAP_REPORT)))
+SPARES_USED = $(if $(filter top_1100_metal top_131,$(notdir $(CHECK_TOP))),--used $$(awk 'NR > 1 {print $$3}' $(SPARE_MAP_REPORT) \
+                $(if $(filter top_131,$(notdir $(CHECK_TOP))),$(MAINT_TOP)/report/change/mapping.txt)))
 
 spare-check: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def
 	mkdir -p $(CHECK_BUILD)/spares
