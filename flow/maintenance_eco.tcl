@@ -120,9 +120,10 @@ proc nearest_in_tree {root x y} {
 
 # Every reference resolves on the base before anything changes: 'pin'
 # is the net on a base pin, 'source' the same net ahead of the buffers
-# and delay cells in front of the pin, 'tree' the net of a base net's
-# buffer tree nearest to the gate, 'net' a net of the change, and 'takes'
-# a base input that the gate then drives.
+# and delay cells in front of the pin, 'ahead' that net ahead of the
+# delay cells alone, 'tree' the net of a base net's buffer tree nearest to
+# the gate, 'net' a net of the change, and 'takes' a base input that the
+# gate then drives.
 if {!$on_spares} {
   remove_fillers
   foreach inst [$block getInsts] {
@@ -163,6 +164,22 @@ foreach {gate kind near connections} $change_gates {
         }
         if {$net eq "NULL"} {
           error "$gate/$pin: [lrange $reference 1 end] has no source net"
+        }
+      }
+      ahead {
+        set net [[find_pin [lindex $reference 1] [lindex $reference 2]] getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+          set driver NULL
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver [$iterm getInst]
+            }
+          }
+          if {$driver eq "NULL" || ![regexp {^HB} [[$driver getMaster] getName]]} break
+          set net [[$driver findITerm A] getNet]
+        }
+        if {$net eq "NULL"} {
+          error "$gate/$pin: [lrange $reference 1 end] has no net ahead of its hold cells"
         }
       }
       tree {
