@@ -907,7 +907,7 @@ spares-%: FORCE
 # the spares that the change took are exempt from the tie and load rules,
 # and on the 1.3.1 top those of the maintenance change too.
 SPARE_MAP_REPORT = $(METAL)/report/change/mapping.txt
-SPARES_USED = $(if $(filter top_1100_metal top_131,$(notdir $(CHECK_TOP))),--used $$(awk 'NR > 1 {print $$3}' $(SPARE_MAP_REPORT) \
+SPARES_USED = $(if $(filter top_1100_metal top_131,$(notdir $(CHECK_TOP))),--used $$(awk 'FNR > 1 {print $$3}' $(SPARE_MAP_REPORT) \
                 $(if $(filter top_131,$(notdir $(CHECK_TOP))),$(MAINT_TOP)/report/change/mapping.txt)))
 
 spare-check: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def
@@ -1228,7 +1228,8 @@ FORCE:
 # ======================================================================
 
 # The bench runs before the flow, so a functional fault stops the run
-# early, on the 1.0 sources and on the 1.1 copies that eco/ patches. The
+# early, on the 1.0 sources, on the 1.1 copies that eco/ patches and on
+# the maintenance copies, whose fault patches must fail it. The
 # extra bench of the gate check runs under the coverage check. Mutants run on the tile in CI: at the top the sign-off's proof
 # that sets aside power-only mutants needs more memory than the machine
 # has (runs/r4_mutants.rst), and make signoff runs that check there.
