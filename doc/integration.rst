@@ -18,7 +18,9 @@ document describes release 1.1, which adds a clock gate on every memory clock
 pin to the routed top of release 1.0. Its figures come from run R13 of the run
 table, `make signoff` and `make handoff RUN=R13` from a clean clone of the
 release commit, unless another run is named. Section 6 gives what changes
-for the 1,100 MHz grade of release 1.2.
+for the 1,100 MHz grade of release 1.2, section 7 for release 1.3, and
+section 8 for the maintenance releases, which replace all three for
+hand-off.
 
 The top is not signed off. Its sign-off is SIGNOFF OPEN on one item, the
 control draw of the mutant check (13 of 20 caught, 14 needed), a 'tool:' row
@@ -149,7 +151,8 @@ undefined after a scan test.
 ========
 
 The power figures of run R13 are given below, at the typical corner, with
-release 1.0's (run R10) beside them. Every memory's figure is its Liberty
+release 1.0's (run R10) beside them. They are averages over the whole
+workload run, and section 8 gives the power of sustained traffic. Every memory's figure is its Liberty
 figure, and the static drop adds the specification's estimates of 4 mW for
 each 256x64 memory and 2 mW for each 64x64 memory. Both are estimates.
 
@@ -261,10 +264,52 @@ add about 0.4 mW of clock power, 0.3% of the workload. They sit in the scan
 chains, which stay within one flop of each other: each of the top's eight
 chains shifts 4,203 or 4,204 flops (plan section 10.2).
 
-8. Open items
+8. Maintenance releases 1.1.1, 1.2.1 and 1.3.1
+===============================================
+
+The maintenance releases replace releases 1.1, 1.2 and 1.3 for hand-off.
+Each is its release's routed top with one change of its result register,
+over the same tile, and keeps that release's outline, pins, pin order,
+supply straps, scan chains and timing budgets. `make signoff-1.1.1`, `make
+signoff-1.2.1` and `make signoff-1.3.1` build and sign them off, and `make
+handoff-1.1.1 RUN=NAME` (and so on) collects each in build/handoff_1.1.1,
+handoff_1.2.1 or handoff_1.3.1 with the contents of section 1, its abstracts
+checked against its release's. Their figures come from run R20.
+
+The chip sees one functional change. In the first cycle in which `rst_n` is
+low, `res_pkt` and `res_last` are now low with `res_valid`, as interface
+specification section 6.1 requires; before, a word due in that cycle showed
+its packet and last bits. The shift-mode constraints hold the scan flops'
+SE pins and time `scan_en` (section 3).
+
+The power figures of the sections above are averages over the whole
+workload run. The maintenance releases give the power of sustained traffic,
+over a window of full-rate lines, at the typical corner, in the sign-off
+and in the hand-off's power reports.
+
+=================================== ================== ================== ==================
+Figure                              1.1.1 (R20)        1.2.1 (R20)        1.3.1 (R20)
+=================================== ================== ================== ==================
+one tile                            9.60 mW            10.61 mW           10.75 mW
+block with tiles                    171.4 mW           184.2 mW           185.7 mW
+idle, standard cells                4.62%              not yet run        5.07%
+idle total, with memories           4.62% (estimate)   not yet run        4.80% (estimate)
+static drop, top and tile           0.84% and 0.30%    0.97% and 0.33%    0.97% and 0.34%
+=================================== ================== ================== ==================
+
+The grade's goal of at most 140 mW for the block was set from release 1.1's
+whole-run figure, and releases 1.2.1 and 1.3.1 miss it, so their tops are
+not signed off (plan section 11.3). The chip's power budget should take the
+figures above.
+
+9. Open items
 =============
 
 The block's open items are listed below.
+
+- The sustained power of the 1.2.1 and 1.3.1 blocks, 184.2 and 185.7 mW,
+  exceeds the grade's goal of 140 mW, and the 1.1.1 block's, 171.4 mW,
+  exceeds release 1.0's whole-run 159.4 mW (plan section 11.3).
 
 - The top's mutant check catches 13 of 20 mutants of its control draw, one
   short of the bar, so the top is not signed off, in release 1.1 and in the

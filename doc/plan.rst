@@ -868,3 +868,118 @@ the mean at SS (23.2 ps at TT, 17.5 ps at FF), so the top base keeps 13.6 ps
 to the bar and the changed top, at 32.0 ps, 13.5 ps (run R19; 34.0 ps in
 R18, with the same tree, routed anew behind the spare stage). The tile's
 port registers lie within 4.4 ps of their mean.
+
+11. Maintenance releases 1.1.1, 1.2.1 and 1.3.1
+===============================================
+
+11.1 Result fields in a reset
+-----------------------------
+
+The result register loads `res_valid` with `rst_n` and'ed into its next
+state, so the pin is low in the first cycle of a reset, while the reset
+register `reset_n` still stands high. `res_pkt` and `res_last` loaded their
+next state without that term, so a word due in that cycle showed its packet
+and last bits with `res_valid` low, against the rule of interface
+specification section 6.1. Both now take `rst_n` as `res_valid` does. The
+mend is one patch in eco/maintenance, applied after the released patches to
+the sources of releases 1.1 and 1.3, and each maintenance release is its
+release's routed top with the mend, over the same tile.
+
+=============== =============================== ===============================
+Release         Tile                            Top
+=============== =============================== ===============================
+1.1.1           release 1.0 tile                release 1.1 top and the mend
+1.2.1           release 1.2 tile                release 1.2 top and the mend
+1.3.1           release 1.3 spare tile          release 1.3 changed top and the mend
+=============== =============================== ===============================
+
+11.2 The change on each top
+---------------------------
+
+Each field flop takes its old next state and'ed with a term that carries the
+reset input. On the 1.1 and 1.2 tops, which have no spare cells, a new AND2
+sits beside each flop, every base cell is locked and only fill gives way. On
+the 1.3 top the mend is made in metal alone, on a spare NAND2 and a spare
+inverter for each flop, as the change of section 10.3 was. The same stage does
+both: it resolves the mapping on the routed top, places or takes the cells,
+routes the nets whose pins changed and fails if a base cell moved or the
+router left a marker.
+
+On the 1.1 and 1.2 tops the term is the reset input itself, from the leaf of
+its buffer tree nearest to the flop that no hold cell drives. On the 1.3 top
+that leaf is a BUFx3 that also drives the reset path into the decoder, the
+top's tightest input path (+33.2 ps in the sign-off of run R19), and has no
+room for two more loads, which cost it 35 ps in a trial. The 1.3 mend therefore takes the next state of `res_valid`, ahead of
+its hold cells. That next state is the reset input and'ed with the condition
+for any word, which is true whenever the packet or last bit can be 1, so the
+product is the same function, and the sign-off's equivalence check proves it.
+It costs the `res_valid` path 17 ps of its 117 ps in the flow's timing.
+
+A top without spares changes 5 nets: the two new outputs, the two old next
+states and the reset leaf. The 1.3 top changes 11: four nets of its own, the
+two old next states, the `res_valid` net and the four tie nets of the spares. With
+the neighbours that the router may move, the sign-off allows 30 rerouted nets
+and 2 added cells (none on the 1.3 top).
+
+11.3 Sustained workload power
+-----------------------------
+
+The bench's `workload` run is a reset, the table and edge loads and three
+swaths of 12 lines, each followed by its whole turnaround. Over its 13,614
+cycles pixel beats fill 65%, and each tile completes windows in only 32% of
+the cycles, because the first six lines of a swath complete none. Releases
+1.1 to 1.3 averaged power over the whole run, which understates the power of
+sustained traffic. The maintenance benches mark a window of lines 7 to 12 of
+the second swath, from the cycle in which the result of line 7's first beat
+reaches the pins to the last beat of line 12. Its 1,459 cycles all carry a
+pixel beat, and the tiles complete windows in 97.9% of them, against 100% and
+97.6% in unbroken traffic. The run fails if a cycle of the window lacks a
+beat. The sign-off's power check and the idle check average that window.
+
+The figures at the typical corner are below.
+
+=================================== =============== ===============
+Level                               Whole run       Sustained (R20)
+=================================== =============== ===============
+tile, release 1.0 (1.1.1)           6.35 mW (R13)   9.60 mW
+top, release 1.1.1                  122.3 mW (R13)  171.4 mW
+tile, release 1.2 (1.2.1)           7.02 mW (R15)   10.61 mW
+top, release 1.2.1                  130.3 mW (R15)  184.2 mW
+spare tile, release 1.3 (1.3.1)     7.12 mW (R19)   10.75 mW
+top, release 1.3.1                  131.4 mW (R19)  185.7 mW
+=================================== =============== ===============
+
+At the 1.3.1 top the eight tiles take 86.0 mW, the memories 46.2 mW by their
+Liberty figures and 44 mW by the specification's estimates, and the top's own
+cells 9.5 mW. In a tile the segment file's registers take 2.95 mW of the
+10.75 mW, the clock tree 1.93 mW, and the configuration registers 0.88 mW,
+although they change only on writes, because every entry and every register
+behind the tile's gate is clocked in every cycle of traffic.
+
+The grade's goal of at most 140 mW (section 9.8) was derived from release
+1.1's whole-run figure, and releases 1.2.1 and 1.3.1 miss it by 44.2 and
+45.7 mW. The goal stands. It cannot be met by a change on the routed tops:
+one access of each memory a cycle and the specification's estimates hold the
+memories at 90 mW, which leaves 50 mW for the eight tiles and the top's own
+cells against 95.5 mW now. The tiles' share would fall with a clock gate for
+each segment-file entry, so that only the entry written in a cycle is
+clocked, and one for the configuration registers. Both are changes of the
+tile's RTL and layout and of every top above it, and neither has been made.
+The idle limits hold as ratios, and a larger workload figure lowers them.
+
+11.4 Shift-mode constraints
+---------------------------
+
+The kit's clock gates have, beside the default arc from CLK to GCLK,
+conditional arcs for an open gate. With the test enable held at 1 the timer
+takes the conditional arc alone, which passes no rising edge, so constraints
+that held `scan_en` at 1 left every register behind a gate untimed in shift
+mode. The shift constraints therefore hold the SE pin of every scan flop at
+1, found by its cell, and time `scan_en` as an input with half of the shift
+period, so that the gates pass the clock and their test enables get the
+gating checks. The own check `make check-shift-hops` counts, on each routed
+level at FF, the scan hops that have no hold check. On the 1.3.1 layouts of
+run R20 it finds none of the tile's 3,986 hops and none of the top's 1,746
+untimed, where the constraints that held `scan_en` left 3,895 and 1,411 of
+them untimed. The top's hops include its eight lockup latches, and the flat
+check times the joins into the tiles' chains.

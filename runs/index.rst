@@ -20,7 +20,8 @@ R15's rows the sign-off's figures. R16 to R19 are release 1.3: R16's rows
 give the flow's own report of the last layouts (the top's worst path there is
 an output that the sign-off times 35 ps looser, plan section 9.1), and R17's,
 R18's and R19's the sign-off's, R18's and R19's top rows those of the
-changed top.
+changed top. R20 is the maintenance releases 1.1.1 (at 1.0 GHz), 1.2.1 and
+1.3.1, whose rows give the sign-off's figures of each level.
 The runs are listed below.
 
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
@@ -50,4 +51,10 @@ R18   txc_tile   release 1.3     +39.8      0          +4.4       0          0  
 R18   txc_top    release 1.3     +23.0      0          +6.0       0          0       2,367.5      r18_release.rst
 R19   txc_tile   release 1.3     +39.8      0          +4.4       0          0       2,994.5      r19_release.rst
 R19   txc_top    release 1.3     +31.6      0          +4.2       0          0       2,369.1      r19_release.rst
+R20   txc_tile   release 1.1.1   +49.7      0          +8.1       0          0       2,914.4      r20_maintenance.rst
+R20   txc_top    release 1.1.1   +75.1      0          +7.5       0          0       2,256.0      r20_maintenance.rst
+R20   txc_tile   release 1.2.1   +45.7      0          +6.3       0          0       2,926.7      r20_maintenance.rst
+R20   txc_top    release 1.2.1   +45.3      0          +11.5      0          0       2,301.6      r20_maintenance.rst
+R20   txc_tile   release 1.3.1   +39.8      0          +4.4       0          0       2,994.5      r20_maintenance.rst
+R20   txc_top    release 1.3.1   +31.6      0          +4.2       0          0       2,369.1      r20_maintenance.rst
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================

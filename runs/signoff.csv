@@ -5,6 +5,8 @@ txc_tile,bench_idle_start_ns,3710.5
 txc_tile,bench_latency_cycles,17
 txc_tile,bench_pixels_per_cycle,8
 txc_tile,bench_turnaround_cycles,1366
+txc_tile,bench_workload_end_ns,7859.5
+txc_tile,bench_workload_start_ns,6400.5
 txc_tile,cell_area_um2,2914.4
 txc_tile,core_area_um2,4810.09
 txc_tile,die_area_um2,5120.47
@@ -12,10 +14,10 @@ txc_tile,excepted_endpoints,0
 txc_tile,exceptions,2
 txc_tile,hold_slack_ns,0.008053
 txc_tile,period_ns,1
-txc_tile,power_mw,6.34663
+txc_tile,power_mw,9.60166
 txc_tile,setup_slack_ns,0.049722
 txc_tile,synth_cells,17245
-txc_tile,timed_endpoints,15974
+txc_tile,timed_endpoints,15975
 txc_tile,wire_length_um,79888.2
 txc_tile_1100,bench_cycles,13614
 txc_tile_1100,bench_idle_end_ns,12476.6
@@ -23,6 +25,8 @@ txc_tile_1100,bench_idle_start_ns,3376.56
 txc_tile_1100,bench_latency_cycles,17
 txc_tile_1100,bench_pixels_per_cycle,8
 txc_tile_1100,bench_turnaround_cycles,1366
+txc_tile_1100,bench_workload_end_ns,7152.14
+txc_tile_1100,bench_workload_start_ns,5824.46
 txc_tile_1100,cell_area_um2,2926.72
 txc_tile_1100,core_area_um2,4810.09
 txc_tile_1100,die_area_um2,5120.47
@@ -30,10 +34,10 @@ txc_tile_1100,excepted_endpoints,0
 txc_tile_1100,exceptions,2
 txc_tile_1100,hold_slack_ns,0.006307
 txc_tile_1100,period_ns,0.909
-txc_tile_1100,power_mw,7.02049
+txc_tile_1100,power_mw,10.6078
 txc_tile_1100,setup_slack_ns,0.045745
 txc_tile_1100,synth_cells,17328
-txc_tile_1100,timed_endpoints,15974
+txc_tile_1100,timed_endpoints,15975
 txc_tile_1100,wire_length_um,79340.4
 txc_tile_1100_spares,bench_cycles,13614
 txc_tile_1100_spares,bench_idle_end_ns,12476.6
@@ -41,6 +45,8 @@ txc_tile_1100_spares,bench_idle_start_ns,3376.56
 txc_tile_1100_spares,bench_latency_cycles,17
 txc_tile_1100_spares,bench_pixels_per_cycle,8
 txc_tile_1100_spares,bench_turnaround_cycles,1366
+txc_tile_1100_spares,bench_workload_end_ns,7152.14
+txc_tile_1100_spares,bench_workload_start_ns,5824.46
 txc_tile_1100_spares,cell_area_um2,2994.45
 txc_tile_1100_spares,core_area_um2,4810.09
 txc_tile_1100_spares,die_area_um2,5120.47
@@ -48,10 +54,10 @@ txc_tile_1100_spares,excepted_endpoints,0
 txc_tile_1100_spares,exceptions,2
 txc_tile_1100_spares,hold_slack_ns,0.004401
 txc_tile_1100_spares,period_ns,0.909
-txc_tile_1100_spares,power_mw,7.12008
+txc_tile_1100_spares,power_mw,10.7457
 txc_tile_1100_spares,setup_slack_ns,0.039774
 txc_tile_1100_spares,synth_cells,17328
-txc_tile_1100_spares,timed_endpoints,16078
+txc_tile_1100_spares,timed_endpoints,16079
 txc_tile_1100_spares,wire_length_um,80108.9
 txc_top,bench_cycles,13614
 txc_top,bench_idle_end_ns,13710.5
@@ -143,3 +149,63 @@ txc_top_1100_spares,setup_slack_ns,0.031615
 txc_top_1100_spares,synth_cells,8563
 txc_top_1100_spares,timed_endpoints,11534
 txc_top_1100_spares,wire_length_um,372588
+txc_top_111,bench_cycles,13614
+txc_top_111,bench_idle_end_ns,13710.5
+txc_top_111,bench_idle_start_ns,3710.5
+txc_top_111,bench_latency_cycles,17
+txc_top_111,bench_pixels_per_cycle,8
+txc_top_111,bench_turnaround_cycles,1366
+txc_top_111,bench_workload_end_ns,7859.5
+txc_top_111,bench_workload_start_ns,6400.5
+txc_top_111,cell_area_um2,2255.96
+txc_top_111,core_area_um2,78550
+txc_top_111,die_area_um2,79840.1
+txc_top_111,excepted_endpoints,0
+txc_top_111,exceptions,2
+txc_top_111,hold_slack_ns,0.00751
+txc_top_111,period_ns,1
+txc_top_111,power_mw,171.389
+txc_top_111,setup_slack_ns,0.075065
+txc_top_111,synth_cells,8516
+txc_top_111,timed_endpoints,11464
+txc_top_111,wire_length_um,362316
+txc_top_121,bench_cycles,13614
+txc_top_121,bench_idle_end_ns,12476.6
+txc_top_121,bench_idle_start_ns,3376.56
+txc_top_121,bench_latency_cycles,17
+txc_top_121,bench_pixels_per_cycle,8
+txc_top_121,bench_turnaround_cycles,1366
+txc_top_121,bench_workload_end_ns,7152.14
+txc_top_121,bench_workload_start_ns,5824.46
+txc_top_121,cell_area_um2,2301.63
+txc_top_121,core_area_um2,78550
+txc_top_121,die_area_um2,79840.1
+txc_top_121,excepted_endpoints,0
+txc_top_121,exceptions,2
+txc_top_121,hold_slack_ns,0.011516
+txc_top_121,period_ns,0.909
+txc_top_121,power_mw,184.222
+txc_top_121,setup_slack_ns,0.045298
+txc_top_121,synth_cells,8575
+txc_top_121,timed_endpoints,11464
+txc_top_121,wire_length_um,365647
+txc_top_131,bench_cycles,13614
+txc_top_131,bench_idle_end_ns,12476.6
+txc_top_131,bench_idle_start_ns,3376.56
+txc_top_131,bench_latency_cycles,17
+txc_top_131,bench_pixels_per_cycle,8
+txc_top_131,bench_turnaround_cycles,1366
+txc_top_131,bench_workload_end_ns,7152.14
+txc_top_131,bench_workload_start_ns,5824.46
+txc_top_131,cell_area_um2,2369.06
+txc_top_131,core_area_um2,78550
+txc_top_131,die_area_um2,79840.1
+txc_top_131,excepted_endpoints,0
+txc_top_131,exceptions,2
+txc_top_131,hold_slack_ns,0.00423
+txc_top_131,period_ns,0.909
+txc_top_131,power_mw,185.66
+txc_top_131,setup_slack_ns,0.031636
+txc_top_131,synth_cells,8795
+txc_top_131,timed_endpoints,11564
+txc_top_131,wire_length_um,373228
