@@ -292,8 +292,8 @@ Figure                              1.1.1 (R20)        1.2.1 (R20)        1.3.1 
 =================================== ================== ================== ==================
 one tile                            9.60 mW            10.61 mW           10.75 mW
 block with tiles                    171.4 mW           184.2 mW           185.7 mW
-idle, standard cells                4.62%              not yet run        5.07%
-idle total, with memories           4.62% (estimate)   not yet run        4.80% (estimate)
+idle, standard cells                4.62%              4.67%              5.07%
+idle total, with memories           4.62% (estimate)   4.53% (estimate)   4.80% (estimate)
 static drop, top and tile           0.84% and 0.30%    0.97% and 0.33%    0.97% and 0.34%
 =================================== ================== ================== ==================
 

@@ -191,7 +191,13 @@ sign-offs read::
 with R15's timing (tile setup +45.7 ps and hold +6.3 ps, top +45.3 ps and
 +11.5 ps, port skew 44.4 ps against 45.45 ps). Over the sustained window the
 tile takes 10.61 mW (7.02 mW in R15) and the top 184.2 mW (130.3 mW). The
-static drop is 0.33% in the tile and 0.97% at the top.
+static drop is 0.33% in the tile and 0.97% at the top. The target ended
+with exit status 2 for the top's sign-off alone: every own check passed,
+with flat timing +37.7 ps at SS and +8.1 ps at FF in both modes, shift hops
+3,934 in the tile and 1,698 at the top with none untimed, idle 4.67% of the
+workload (4.44 of 95.05 mW) and 4.53% with the memories, no memory clock
+edge in the idle window, SLVT 1.9% and 6.8%, scan shift, four-state reset,
+the load-enable runs and the floorplan checks.
 
 6. Not yet run
 ==============
