@@ -521,7 +521,7 @@ $(error make handoff needs the run's name, as in make handoff RUN=R9)
 endif
 endif
 
-handoff: $(CHECK_TOP_FINAL)/txc_top.gds top-views check-idle-power
+handoff: $(CHECK_TOP_FINAL)/txc_top.gds $(CHECK_TOP)/synth/txc_top.v top-views check-idle-power
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/txc_top $(HANDOFF)/txc_tile $(HANDOFF)/power
 	cp $(HANDOFF_POWER) $(HANDOFF)/power/
 	echo "Macro power in these reports, whole and by level, rests on the memories' typical-only Liberty views: an estimate." \
