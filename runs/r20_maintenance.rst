@@ -134,9 +134,8 @@ spare check                     pass after a fix of its list of taken spares
 =============================== ================================================
 
 The spare check failed in the target: it read the second mapping file's
-header line as a spare's name. Commit 6066c9e mends the list, and the
-check's command, run by hand on the same layout, passes with the 17 spares
-of both changes exempt.
+header line as a spare's name. Commit 6066c9e mends the list, and the check
+then passes on the same layout (section 6).
 
 The shift hop check, run by hand on the same layouts with the shift
 constraints of commit 5e27b4b, which held `scan_en` at 1, fails as it
@@ -199,10 +198,45 @@ workload (4.44 of 95.05 mW) and 4.53% with the memories, no memory clock
 edge in the idle window, SLVT 1.9% and 6.8%, scan shift, four-state reset,
 the load-enable runs and the floorplan checks.
 
-6. Not yet run
-==============
+6. Hand-offs
+============
 
-At the time of this record the own checks of release 1.2.1 and the
-hand-offs of releases 1.2.1 and 1.3.1 are still running in the first clone,
-and the hand-off of release 1.1.1 in the second. Their results are not
-recorded here.
+`make handoff-1.1.1 RUN=R20` (32 minutes, exit status 0) and `make
+handoff-1.3.1 RUN=R20` (27 minutes, exit status 0) collected
+build/handoff_1.1.1 and build/handoff_1.3.1. Their checks read::
+
+  check_handoff: txc_tile.lef: size, 263 signal pins with their shapes and 2 supply pins as in build/handoff_1.1.1/reference/txc_tile.lef
+  check_handoff: txc_top.lef: size, 201 signal pins with their shapes and 2 supply pins as in build/handoff_1.1.1/reference/txc_top.lef
+  check_handoff: PASS, build/handoff_1.1.1
+  check_handoff: txc_top_shift.sdc: 12 port patterns name ports of the right direction, every port is clock, held or delayed
+  check_handoff: PASS, build/handoff_1.3.1
+
+and both LEFs of each are byte-identical to their release's (1.1's and
+1.2's). The full-load power reports now give the sustained window, for
+example at the 1.3.1 top::
+
+  every copy       txc_tile            87.9927           0.0000
+  own cells        txc_top              8.2079          45.7655
+  whole block      txc_top             96.2006          45.7655
+
+The manifests name commit 1f60bc7 and one changed path, runs/signoff.csv,
+which `--record` had rewritten.
+
+`make handoff-1.2.1 RUN=R20` in the second clone, which had not run `make
+signoff-1.2.1`, stopped because the 1.2.1 top's synthesized netlist that the
+hand-off copies had not been built: the target did not ask for it. Commit
+2d3d498 adds it to the hand-off's prerequisites. The clone then built it
+with `make r121-maintenance-final` and ran the hand-off again (section 7).
+
+The spare check of the 1.3.1 top, `make r131-spare-check` in the first
+clone updated to commit 2d3d498, passes with the 17 spares of both changes
+exempt::
+
+  Used spares (exempt): 17
+  SPARES PASS
+
+7. Not yet recorded
+===================
+
+At the time of this record the second run of `make handoff-1.2.1` is still
+running, and its result is not recorded here.
