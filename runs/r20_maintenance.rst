@@ -42,13 +42,14 @@ Two clones of commit 1f60bc7 ran the release targets, each as one command,
 at 8 threads. The first is the clone in which the change was developed: its
 build folder already held the released levels and the maintenance tops,
 which the content stamps showed unchanged, so the targets reused them. It ran
-`make signoff-1.3.1 THREADS=8 SIGNOFF_FLAGS=--record` (113 minutes) and then
-`make signoff-1.2.1`, with `make handoff-1.3.1 RUN=R20` stopped after five
-minutes to let the sign-off start first. The second, a clean clone with an
-empty build folder, ran `make signoff-1.1.1 THREADS=8
-SIGNOFF_FLAGS=--record` (119 minutes, exit status 0) and `make
-handoff-1.1.1 RUN=R20`. The sign-offs ran with `--record`, which wrote the
-releases' rows of runs/signoff.csv. The 1.0 tile, the 1.1 top and the 1.1.1
+`make signoff-1.3.1 THREADS=8 SIGNOFF_FLAGS=--record` (113 minutes), `make
+signoff-1.2.1` (107 minutes) and `make handoff-1.3.1 RUN=R20` (27 minutes).
+A first start of the hand-off, before `make signoff-1.2.1`, was stopped after
+five minutes so that the sign-off could start first. The second, a clean
+clone with an empty build folder, ran `make signoff-1.1.1` (119 minutes,
+exit status 0), `make handoff-1.1.1 RUN=R20` (32 minutes) and `make
+handoff-1.2.1 RUN=R20` (section 6). The sign-offs ran with `--record`, which
+wrote the releases' rows of runs/signoff.csv. The 1.0 tile, the 1.1 top and the 1.1.1
 top of the clean clone are those of the first clone, byte for byte (DEF and
 SPEF).
 
@@ -235,8 +236,14 @@ exempt::
   Used spares (exempt): 17
   SPARES PASS
 
-7. Not yet recorded
-===================
+7. Release 1.2.1's hand-off
+===========================
 
-At the time of this record the second run of `make handoff-1.2.1` is still
-running, and its result is not recorded here.
+After `make r121-maintenance-final`, the second run of `make handoff-1.2.1
+RUN=R20` (26 minutes, exit status 0) collected build/handoff_1.2.1::
+
+  check_handoff: txc_tile.lef: size, 263 signal pins with their shapes and 2 supply pins as in build/handoff_1.2.1/reference/txc_tile.lef
+  check_handoff: txc_top.lef: size, 201 signal pins with their shapes and 2 supply pins as in build/handoff_1.2.1/reference/txc_top.lef
+  check_handoff: PASS, build/handoff_1.2.1
+
+Both LEFs are byte-identical to release 1.1's.
