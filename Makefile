@@ -453,8 +453,8 @@ CHECK_SOURCE_DEPS := $(BUILD)/eco_1.1.1/patched
 CHECK_CONFIG      := signoff/txc_top_111.toml
 IDLE_TOTAL_LIMIT  := 15
 else ifeq ($(notdir $(CHECK_TOP)),top_121)
-CHECK_SOURCES     := $(BUILD)/eco_1.1.1
-CHECK_SOURCE_DEPS := $(BUILD)/eco_1.1.1/patched
+CHECK_SOURCES     := $(BUILD)/eco_1.2.1
+CHECK_SOURCE_DEPS := $(BUILD)/eco_1.2.1/patched
 CHECK_CONFIG      := signoff/txc_top_121.toml
 IDLE_TOTAL_LIMIT  := 15
 else ifeq ($(notdir $(CHECK_TOP)),top_131)
@@ -1031,11 +1031,13 @@ handoff-1.3:
 # ======================================================================
 
 # The patches in eco/maintenance apply after the released ones, to copies
-# of the 1.1 sources (releases 1.1.1 and 1.2.1) and of the 1.3 sources
-# (release 1.3.1). The released copies under build/eco and build/eco_1.3
-# stay as they are.
+# of the 1.1 sources (release 1.1.1) and of the 1.3 sources (release
+# 1.3.1). Release 1.2.1 takes a copy of the 1.1.1 sources with the power
+# patches of eco/power as well. The released copies under build/eco and
+# build/eco_1.3 stay as they are.
 MAINT_PATCHES := $(sort $(wildcard eco/maintenance/*.patch))
 MAINT_11      := $(BUILD)/eco_1.1.1
+MAINT_12      := $(BUILD)/eco_1.2.1
 MAINT_13      := $(BUILD)/eco_1.3.1
 
 $(MAINT_11)/sources.sha: $(ECO)/patched FORCE
@@ -1056,7 +1058,7 @@ $(MAINT_13)/patched: $(MAINT_13)/sources.sha
 	for patch in $(MAINT_PATCHES); do patch -d $(MAINT_13) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
-maintenance-sources: $(MAINT_11)/patched $(MAINT_13)/patched
+maintenance-sources: $(MAINT_11)/patched $(MAINT_12)/patched $(MAINT_13)/patched
 
 # Each maintenance top is its release's routed top with the mend of
 # eco/maintenance (plan section 11): on release 1.3's changed top in
@@ -1074,17 +1076,12 @@ MAINT_FINAL   := $(MAINT_TOP)/final
 MAINT_RTL      = $(patsubst rtl/%,$(MAINT_SOURCES)/rtl/%,$(TOP_SOURCES))
 
 MAINT_111_VARS = MAINT_TOP=$(BUILD)/top_111 CHECK_TOP=$(BUILD)/top_111 HANDOFF=$(BUILD)/handoff_1.1.1
-MAINT_121_VARS = $(GRADE_VARS) MAINT_TOP=$(BUILD)/top_121 CHECK_TOP=$(BUILD)/top_121 HANDOFF=$(BUILD)/handoff_1.2.1 \
-                 MAINT_BASE=$(GRADE_TOP)
 MAINT_131_VARS = $(SPARES_VARS) MAINT_TOP=$(BUILD)/top_131 CHECK_TOP=$(BUILD)/top_131 HANDOFF=$(BUILD)/handoff_1.3.1 \
                  MAINT_BASE=$(METAL) MAINT_MAP=eco/maintenance/result_fields_spares.tcl MAINT_CELLS=spares \
                  MAINT_SOURCES=$(MAINT_13)
 
 r111-%: FORCE
 	$(MAKE) $* $(MAINT_111_VARS)
-
-r121-%: FORCE
-	$(MAKE) $* $(MAINT_121_VARS)
 
 r131-%: FORCE
 	$(MAKE) $* $(MAINT_131_VARS)
@@ -1142,6 +1139,35 @@ maintenance-final: $(MAINT_TOP)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(M
                    $(foreach run,$(CHANGE_REPORT_RUNS),$(MAINT_TOP)/report/final/change_$(run).txt) \
                    $(MAINT_FINAL)/txc_top.gds $(MAINT_TOP)/synth/txc_top.v
 
+# Release 1.2.1 is built anew: the grade's tile and top from a copy of
+# the release 1.1.1 sources to which the patches of eco/power apply, with
+# the grade's constraints and settings, into folders of its own (plan
+# section 11.5). The patches gate the tile's segment-file entries and
+# configuration registers, leave out a table read where the table's
+# output holds the window's row, and extend the gate check to both.
+# r121-TARGET runs any target for it, as grade-TARGET does for the grade.
+POWER_PATCHES := $(sort $(wildcard eco/power/*.patch))
+R121_TILE     := $(BUILD)/tile_121
+R121_TOP      := $(BUILD)/top_121
+
+$(MAINT_12)/sources.sha: $(MAINT_11)/patched FORCE
+	$(call stamp,$(MAINT_11)/sources.sha $(POWER_PATCHES),)
+
+$(MAINT_12)/patched: $(MAINT_12)/sources.sha
+	rm -rf $(MAINT_12)/rtl $(MAINT_12)/tests $(MAINT_12)/tb $(MAINT_12)/models
+	cp -r $(MAINT_11)/rtl $(MAINT_11)/tests $(MAINT_11)/tb $(MAINT_11)/models $(MAINT_12)/
+	for patch in $(POWER_PATCHES); do patch -d $(MAINT_12) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+MAINT_121_VARS = $(GRADE_VARS) TILE=$(R121_TILE) TILE_RTL="$(patsubst rtl/%,$(MAINT_12)/rtl/%,$(TILE_RTL))" \
+                 TILE_SIGNOFF=signoff/txc_tile_121.toml \
+                 TOP=$(R121_TOP) TOP_RTL="$(patsubst rtl/%,$(MAINT_12)/rtl/%,$(TOP_SOURCES))" \
+                 TOP_SOURCE_DEPS=$(MAINT_12)/patched TOP_SETTINGS=flow/txc_top_121_settings.tcl \
+                 TOP_SIGNOFF=signoff/txc_top_121.toml CHECK_TOP=$(R121_TOP) HANDOFF=$(BUILD)/handoff_1.2.1
+
+r121-%: $(MAINT_12)/patched FORCE
+	$(MAKE) $* $(MAINT_121_VARS)
+
 # Each release target builds the release's levels and its maintenance
 # top, signs off its tile and that top one at a time, and runs every own
 # check on them. Every level and check runs even when one fails, and the
@@ -1160,9 +1186,10 @@ signoff-1.1.1:
 
 signoff-1.2.1:
 	$(MAKE) -j2 release-1.1-levels grade-levels
-	$(MAKE) r121-maintenance-final
+	$(MAKE) r121-tile-final r121-tile-views
+	$(MAKE) r121-top-final
 	rm -f $(call MAINT_FAILED,1.2.1)
-	for config in txc_tile_1100 txc_top_121; do \
+	for config in txc_tile_121 txc_top_121; do \
 	  signoff run -j $(THREADS) signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$config" >> $(call MAINT_FAILED,1.2.1); \
 	done
 	$(MAKE) -k $(addprefix r121-,$(SIGNOFF_CHECKS)) || echo "own checks" >> $(call MAINT_FAILED,1.2.1)
@@ -1230,7 +1257,8 @@ FORCE:
 # The bench runs before the flow, so a functional fault stops the run
 # early, on the 1.0 sources, on the 1.1 copies that eco/ patches and on
 # the maintenance copies, whose fault patches must fail it. The
-# extra bench of the gate check runs under the coverage check. Mutants run on the tile in CI: at the top the sign-off's proof
+# extra bench of the gate check runs under the coverage check, and the
+# release 1.2.1 faults of the gate check need it. Mutants run on the tile in CI: at the top the sign-off's proof
 # that sets aside power-only mutants needs more memory than the machine
 # has (runs/r4_mutants.rst), and make signoff runs that check there.
 test:
@@ -1248,5 +1276,6 @@ test:
 	$(MAKE) eco-1.3-sources
 	signoff run signoff/txc_top_1100_metal.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top_1100_metal
 	signoff run signoff/txc_top_111.toml -j $(THREADS) --only lock,design,bench,faults --out $(BUILD)/signoff_test_txc_top_111
+	signoff run signoff/txc_top_121.toml -j $(THREADS) --only lock,design,bench,coverage,faults --out $(BUILD)/signoff_test_txc_top_121
 	signoff run signoff/txc_top_131.toml -j $(THREADS) --only lock,design,bench,faults --out $(BUILD)/signoff_test_txc_top_131
 	tests/cases/check_spares_cases.sh

@@ -1,14 +1,14 @@
 {
   "top": "txc_top",
   "files": [
-    "build/eco_1.1.1/rtl/txc_pkg.sv",
-    "build/eco_1.1.1/rtl/txc_clock_gate.sv",
-    "build/eco_1.1.1/rtl/txc_row_buffer.sv",
-    "build/eco_1.1.1/rtl/txc_segment_table.sv",
-    "build/eco_1.1.1/rtl/txc_tile_*.sv",
-    "build/eco_1.1.1/rtl/txc_tile.sv",
-    "build/eco_1.1.1/rtl/txc_top_*.sv",
-    "build/eco_1.1.1/rtl/txc_top.sv"
+    "build/eco_1.2.1/rtl/txc_pkg.sv",
+    "build/eco_1.2.1/rtl/txc_clock_gate.sv",
+    "build/eco_1.2.1/rtl/txc_row_buffer.sv",
+    "build/eco_1.2.1/rtl/txc_segment_table.sv",
+    "build/eco_1.2.1/rtl/txc_tile_*.sv",
+    "build/eco_1.2.1/rtl/txc_tile.sv",
+    "build/eco_1.2.1/rtl/txc_top_*.sv",
+    "build/eco_1.2.1/rtl/txc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -26,8 +26,8 @@
   "bench": {
     "top": "txc_tb",
     "files": [
-      "build/eco_1.1.1/tb/txc_model.sv",
-      "build/eco_1.1.1/tb/txc_tb.sv"
+      "build/eco_1.2.1/tb/txc_model.sv",
+      "build/eco_1.2.1/tb/txc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -47,7 +47,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco_1.1.1/tb/txc_model.sv",
+  "model": "build/eco_1.2.1/tb/txc_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64",

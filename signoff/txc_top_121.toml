@@ -15,40 +15,17 @@ gds   = "build/top_121/final/txc_top.gds"
 # Start database
 # ======================================================================
 
-# Release 1.2.1 is the result field mend on the routed top of release
-# 1.2: two new cells beside the result flops, every 1.2 cell in place and
-# only fill giving way (plan section 11).
+# Release 1.2.1 is the grade's top built anew from the release 1.1.1
+# sources with the power changes, a drop-in for the release 1.2 top at
+# its outline, pins and pin order (plan section 11.5).
 [frozen]
 start  = "build/top_1100/final/txc_top.def"
-keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "the result field mend of release 1.2.1 adds two gates beside the result flops of the release 1.2 top, whose cells keep their places (plan section 11)"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.2.1 takes the place of the release 1.2 top, so its outline, pins and pin order stay those of the 1.2 top (plan section 11.5)"
 
 # ======================================================================
 # Goals
 # ======================================================================
-
-# plan section 11: one gate for each of the two field flops, the nets of
-# the gates and the reset leaf they tap, and what the router moves
-# beside them
-[[goal]]
-figure = "cells_added"
-max    = 2
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 30
 
 # plan section 9.8: the grade's power goal, on the sustained window
 [[goal]]
@@ -69,11 +46,11 @@ to_ns   = "workload_end_ns"
 # Benches
 # ======================================================================
 
-# Clock gate edges of plan sections 5.2 and 5.5, read
-# by probes bound to every clock gate cell of the kit.
+# Clock gate edges of plan sections 5.2, 5.5 and 11.5, read by probes
+# bound to every clock gate cell of the kit.
 [[extra_bench]]
 top      = "txc_tb"
-files    = ["build/eco_1.1.1/tb/txc_model.sv", "build/eco_1.1.1/tb/txc_tb.sv", "build/eco_1.1.1/tests/gating/txc_gate_check.sv"]
+files    = ["build/eco_1.2.1/tb/txc_model.sv", "build/eco_1.2.1/tb/txc_tb.sv", "build/eco_1.2.1/tests/gating/txc_gate_check.sv"]
 plusargs = ["+test=idle", "+test=packets", "+test=reset", "+test=random +seed=1", "+test=status_gap"]
 
 # ======================================================================
@@ -102,9 +79,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "txc_tile"
-lef  = "build/tile_1100/views/txc_tile.lef"
-gds  = "build/tile_1100/final/txc_tile.gds"
-lib  = { slow = "build/tile_1100/views/txc_tile_SS.lib", typical = "build/tile_1100/views/txc_tile_TT.lib", fast = "build/tile_1100/views/txc_tile_FF.lib" }
+lef  = "build/tile_121/views/txc_tile.lef"
+gds  = "build/tile_121/final/txc_tile.gds"
+lib  = { slow = "build/tile_121/views/txc_tile_SS.lib", typical = "build/tile_121/views/txc_tile_TT.lib", fast = "build/tile_121/views/txc_tile_FF.lib" }
 
 # ======================================================================
 # Scan
@@ -130,6 +107,17 @@ reason = "a lockup latch joins each top chain to its tile's chain, which runs on
 # ======================================================================
 
 [[fault]]
-patch = "tests/cases/result_fields_unmended_111.patch"
+patch = "tests/cases/result_fields_unmended_121.patch"
 fails = "bench"
 says  = "res_valid 0 with res_pkt 1"
+
+# The gate check runs as the extra bench, under the coverage check.
+[[fault]]
+patch = "tests/cases/table_read_every_window_121.patch"
+fails = "coverage"
+says  = "read gate passed the edge, expected to block it"
+
+[[fault]]
+patch = "tests/cases/entry_gates_open_121.patch"
+fails = "coverage"
+says  = "gate passed the edge, expected to block it"
