@@ -59,7 +59,7 @@ output holds the window's row. Applied by make with the trial patches.
    endfunction
  
    // ====================================================================
-@@ -206,6 +221,16 @@
+@@ -206,6 +221,15 @@
    logic [7:0]  beat_config [HISTORY];
    bit          beat_window [HISTORY];
    logic [7:0]  beat_table  [HISTORY];
@@ -67,16 +67,15 @@ output holds the window's row. Applied by make with the trial patches.
 +  logic [3:0]  beat_entry  [HISTORY][TAPS];
 +
 +  // The last row that each table read, and whether its output still holds
-+  // it: a write to the table ends that. A reset leaves it unknown, since a
-+  // window in flight may or may not reach the read; the first window read
-+  // or write after the reset's quiet edges makes it known again.
++  // it: a write to the table, also at an edge with a read, ends that, and
++  // so does a reset. No window reaches a table in the reset's quiet edges,
++  // so none holds a row after them.
 +  logic [5:0]  table_row_held [TAPS];
 +  bit          table_held     [TAPS];
-+  bit          table_unknown  [TAPS];
  
    longint edge_number      = 0;
    longint quiet_until      = 0;
-@@ -326,6 +351,15 @@
+@@ -326,6 +350,15 @@
      beat_config[slot] = txc_tb.bench.model.beat_config;
      beat_window[slot] = txc_tb.bench.model.beat_window;
  
@@ -92,7 +91,7 @@ output holds the window's row. Applied by make with the trial patches.
      // The model keeps no mask of a table packet. Every row that an
      // accepted TABLE_WRITE loads takes the beat's cycle in table_cycle,
      // so the tiles of the mask are those with a row of this cycle.
-@@ -388,6 +422,38 @@
+@@ -388,6 +421,29 @@
      return known(cycle) && beat_table[cycle % HISTORY][k];
    endfunction
  
@@ -102,43 +101,34 @@ output holds the window's row. Applied by make with the trial patches.
 +
 +  // A window's table read is needed unless the table's output holds its
 +  // row; the read or a write at this edge then sets what the output holds.
-+  // While that is unknown, the window's read edge is free.
-+  function automatic void table_read(int k, longint e, bit quiet, output bit needed, output bit free);
-+    bit         window;
++  function automatic bit table_read_needed(int k, longint e, bit quiet);
++    bit         needed;
 +    logic [5:0] row;
-+    window = window_at(e - TABLE_READ_EDGE);
-+    needed = 1'b0;
-+    free   = 1'b0;
-+    if (quiet) table_unknown[k] = 1'b1;
-+    if (window) begin
-+      row = beat_row[(e - TABLE_READ_EDGE) % HISTORY][k];
-+      if (table_unknown[k]) begin
-+        free = 1'b1;
-+      end else begin
-+        needed = !(table_held[k] && table_row_held[k] == row);
-+      end
++    needed = window_at(e - TABLE_READ_EDGE) && !quiet;
++    if (needed) begin
++      row    = beat_row[(e - TABLE_READ_EDGE) % HISTORY][k];
++      needed = !(table_held[k] && table_row_held[k] == row);
 +      table_row_held[k] = row;
 +    end
-+    if (table_at(k, e - TABLE_WRITE_EDGE)) begin
-+      table_held[k]    = 1'b0;
-+      table_unknown[k] = quiet;
-+    end else if (window && !quiet) begin
-+      table_held[k]    = 1'b1;
-+      table_unknown[k] = 1'b0;
++    if (quiet || table_at(k, e - TABLE_WRITE_EDGE)) begin
++      table_held[k] = 1'b0;
++    end else if (window_at(e - TABLE_READ_EDGE)) begin
++      table_held[k] = 1'b1;
 +    end
++    return needed;
 +  endfunction
 +
    function automatic bit in_window(longint point, longint first, longint last);
      return first != NEVER && point >= first && point <= last;
    endfunction
-@@ -423,12 +489,25 @@
+@@ -423,12 +479,26 @@
        free[FIRST_BUFFER + b]   = 1'b0;
      end
      for (int k = 0; k < TAPS; k++) begin
 -      needed[FIRST_TABLE_READ + k]  = window_at(e - TABLE_READ_EDGE);
-+      table_read(k, e, quiet, needed[FIRST_TABLE_READ + k], free[FIRST_TABLE_READ + k]);
++      needed[FIRST_TABLE_READ + k]  = table_read_needed(k, e, quiet);
        needed[FIRST_TABLE_WRITE + k] = table_at(k, e - TABLE_WRITE_EDGE);
--      free[FIRST_TABLE_READ + k]    = 1'b0;
+       free[FIRST_TABLE_READ + k]    = 1'b0;
        free[FIRST_TABLE_WRITE + k]   = 1'b0;
      end
  
@@ -159,11 +149,11 @@ output holds the window's row. Applied by make with the trial patches.
      for (int gate = 0; gate < GATES; gate++) begin
        entry = gate_entry[gate];
        if (entry < 0) continue;
-@@ -459,6 +538,7 @@
+@@ -459,6 +529,7 @@
    // start of the clock variables can add a falling edge at time zero.
    initial begin
      for (int slot = 0; slot < HISTORY; slot++) beat_tag[slot] = -1;
-+    foreach (table_unknown[k]) table_unknown[k] = 1'b1;
++    foreach (table_held[k]) table_held[k] = 1'b0;
    end
  
    always @(posedge clk) begin
