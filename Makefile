@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci maintenance-sources maintenance-final signoff-1.1.1 signoff-1.2.1 signoff-1.3.1 handoff-1.1.1 handoff-1.2.1 handoff-1.3.1 r111-% r121-% r131-% probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
+.PHONY: FORCE ci count-table-reads maintenance-sources maintenance-final signoff-1.1.1 signoff-1.2.1 signoff-1.3.1 handoff-1.1.1 handoff-1.2.1 handoff-1.3.1 r111-% r121-% r131-% probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-spares top-spares tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
@@ -1217,6 +1217,23 @@ handoff-1.2.1:
 handoff-1.3.1:
 	$(MAKE) grade-tile-views grade-top-views
 	$(MAKE) r131-handoff HANDOFF_REFERENCE="$(GRADE_TILE)/views/txc_tile.lef $(GRADE_TOP)/views/txc_top.lef"
+
+# Read edges of each table in the workload's sustained window, on the
+# RTL of the checked release: the count behind the power change of
+# release 1.2.1 (plan section 11.5).
+count-table-reads: $(CHECK_SOURCE_DEPS)
+	cells=$$(scripts/cell_models.sh $(CHECK_BUILD)/table_reads/cells | grep '_SEQ_.*_L\.v$$'); \
+	[ -s "$$cells" ] || exit 2; \
+	log=$(CHECK_BUILD)/table_reads/workload.log; \
+	SIM_TOP=txc_tb SIM_LISTS=$(CHECK_SOURCES)/tb/files.f SIM_FILES=tests/power/txc_table_read_count.sv \
+	SIM_LIBRARIES="$$cells" SIM_PLUSARGS="+test=workload +period_ns=$(CLOCK_PERIOD_NS)" SIM_SECONDS=600 SIM_LOG=$$log $(SIMULATE) || exit 1; \
+	[ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] || { echo "table reads: the workload run failed, see $$log"; exit 1; }; \
+	awk '/^FIGURE workload_start_ns/ { start = $$3 } /^FIGURE workload_end_ns/ { end = $$3 } \
+	     /^TABLE_READ/ { name[NR] = $$2; time[NR] = $$3 } \
+	     END { if (start == "" || end == "") { print "table reads: no window in the log"; exit 1 } \
+	           for (i in name) { tables[name[i]] += 0; if (time[i] >= start && time[i] <= end) tables[name[i]]++ } \
+	           if (length(tables) != 8) { print "table reads: " length(tables) " tables read, 8 expected"; exit 1 } \
+	           for (t in tables) print "table reads in the window:", t, tables[t] }' $$log | sort
 
 # ======================================================================
 # Bump probe
