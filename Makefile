@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci count-table-reads maintenance-sources maintenance-final signoff-1.1.1 signoff-1.2.1 signoff-1.3.1 handoff-1.1.1 handoff-1.2.1 handoff-1.3.1 r111-% r121-% r131-% probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
+.PHONY: FORCE ci count-table-reads probe-window-1.0 maintenance-sources maintenance-final signoff-1.1.1 signoff-1.2.1 signoff-1.3.1 handoff-1.1.1 handoff-1.2.1 handoff-1.3.1 r111-% r121-% r131-% probe-bumps spare-pictures release-1.3-levels signoff-1.3 handoff-1.3 spare-check eco-1.3-sources change-synth change-route change-final grade-% release-1.1-levels grade-levels signoff-1100 handoff-1100 tile-synth tile-place tile-equivalence tile-early check-floorplan check-vt \
         tile-cts tile-repair tile-spares top-spares tile-global-route tile-route tile-final \
         tile-views top-synth top-synth-early top-place top-picture top-early check-floorplan-top check-vt-top \
         top-cts top-repair top-global-route top-route top-final tile-eco top-eco signoff top-views handoff \
@@ -1250,6 +1250,15 @@ probe-bumps: $(CHECK_TOP_FINAL)/txc_top.def
 	mkdir -p $(PROBE)
 	python3 scripts/bump_probe.py $< $(CHECK_CONFIG) $(PROBE)/txc_top_bumps.toml
 	signoff run -j $(THREADS) $(PROBE)/txc_top_bumps.toml --only power,ir --out $(PROBE)/out
+
+# The release 1.0 top's power over the sustained window of the maintenance
+# bench, beside release 1.1.1's (scripts/window_probe.py). Like the bump
+# probe it needs the tile's own sign-off under build/signoff.
+WINDOW_PROBE := $(BUILD)/probe_window
+
+probe-window-1.0: $(TOP_FINAL)/txc_top.def $(MAINT_11)/patched
+	config=$$(python3 scripts/window_probe.py signoff/txc_top.toml design.json $(MAINT_11) $(WINDOW_PROBE)) && \
+	signoff run -j $(THREADS) $$config --only power --out $(WINDOW_PROBE)/out
 
 # ======================================================================
 # CI
