@@ -742,6 +742,25 @@ check-load-enables: $(CHECK_SOURCE_DEPS)
 	done; \
 	exit $$status
 
+# The gate check of plan sections 5.2, 5.5 and 11.5 on the RTL in the
+# simulator, with the runs of the sign-off's extra bench, so that a fault
+# in a gate's enable can be shown failing it (the 1.2.1 configuration's
+# faults).
+GATE_CHECK_RUNS := "+test=idle" "+test=packets" "+test=reset" "+test=random +seed=1" "+test=status_gap"
+
+check-gates: $(CHECK_SOURCE_DEPS)
+	cells=$$(scripts/cell_models.sh $(CHECK_BUILD)/gates/cells | grep '_SEQ_.*_L\.v$$'); \
+	[ -s "$$cells" ] || exit 2; \
+	status=0; \
+	for run in $(GATE_CHECK_RUNS); do \
+	  log=$(CHECK_BUILD)/gates/$$(echo "$$run" | tr -d "+" | tr " " ",").log; \
+	  SIM_TOP=txc_tb SIM_LISTS=$(CHECK_SOURCES)/tb/files.f SIM_FILES=$(CHECK_SOURCES)/tests/gating/txc_gate_check.sv \
+	  SIM_LIBRARIES="$$cells" SIM_PLUSARGS="$$run +period_ns=$(CLOCK_PERIOD_NS)" SIM_SECONDS=600 SIM_LOG=$$log $(SIMULATE) \
+	  && ! grep -q "BENCH FAIL" $$log && [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] \
+	  || { echo "gates: $$run failed, see $$log"; grep -m 3 "BENCH FAIL" $$log; status=1; }; \
+	done; \
+	exit $$status
+
 # idle against workload standard-cell power on the routed netlists
 ACTIVITY   := $(CHECK_BUILD)/activity
 SIMULATE   := tools/simulate.sh

@@ -111,13 +111,15 @@ patch = "tests/cases/result_fields_unmended_121.patch"
 fails = "bench"
 says  = "res_valid 0 with res_pkt 1"
 
-# The gate check runs as the extra bench, under the coverage check.
+# The gate check is the extra bench, whose failing run the coverage
+# check counts as an error, not as a failed item, so these faults run it
+# in the project's own simulation of the same runs.
 [[fault]]
-patch = "tests/cases/table_read_every_window_121.patch"
-fails = "coverage"
-says  = "read gate passed the edge, expected to block it"
+patch   = "tests/cases/table_read_every_window_121.patch"
+command = "make r121-check-gates"
+says    = "read gate passed the edge, expected to block it"
 
 [[fault]]
-patch = "tests/cases/entry_gates_open_121.patch"
-fails = "coverage"
-says  = "gate passed the edge, expected to block it"
+patch   = "tests/cases/entry_gates_open_121.patch"
+command = "make r121-check-gates"
+says    = "entry 0 gate passed the edge, expected to block it"
