@@ -461,10 +461,76 @@ and run R20 gives the figures that the fixes cite.
      - serious
      - The maintenance benches mark a window of full-rate lines, which the sign-off's `[power]` and the idle check average (section 11.3). The tops then take 171.4, 184.2 and 185.7 mW, and the grade's 140 mW goal and release 1.0's 159.4 mW are missed; no goal is raised.
      - sign-off `power` and `goals`; `make check-idle-power`
-     - open
+     - open: met by release 1.2.1 (section 6), open on 1.1.1 and 1.3.1
    * - MR-3
      - With the delivered shift constraints, which held `scan_en` at 1, a timer takes the clock gates' conditional arcs, which pass no rising edge, and leaves 3,895 of the 1.3.1 tile's 3,986 scan hops and 1,411 of the top's 1,746 without a hold check.
      - serious
      - The shift constraints hold the scan flops' SE pins at 1 and time `scan_en` as an input (section 11.4).
      - `make check-shift-hops`, which fails on the old constraints; `make check-flat-timing`
      - closed
+
+6. Power change of release 1.2.1
+================================
+
+The power change of plan section 11.5 adds clock gates inside the tile and
+leaves out table reads, so it was reviewed by a reader who had no part in it,
+from the requirements and the plan alone. The review worked a table write to
+the held row at and around a read edge, a reset with windows in flight, a
+statistics clear at the edge of an update, a configuration write beside a
+pixel beat, scan shift and capture, the edges of each new gate against the
+pipeline, the gate count and the power that the change must save. Run R21
+gives the figures that the fixes cite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - PR-1
+     - A table write to row X at edge t + 3, with windows of rows Y, X, X reading at t + 2 to t + 4: if the read at t + 3 sets the held bit over the write's clear, the window at t + 4 skips its read and takes the old row.
+     - serious
+     - The write clears the bit also at an edge with a read, and the plan says so. Table writes are accepted only in IDLE and BUSY, when no window is on its way to a table, so the case cannot arise in traffic.
+     - gate check, which follows the held row and clears it at every write edge; bench `packets`
+     - closed
+   * - PR-2
+     - The plan claimed the 140 mW goal without a figure: leaving out every table read saves at most 23.2 mW, and the tile gates at most about 32 mW, against the 44.2 mW needed. It also quoted the 1.3 spare tile's figures for the 1.2 tile.
+     - moderate
+     - The plan gives the measured figures: 6.44 mW a tile against 10.61 mW, table reads down from 1,428 to 484 to 560 in the window, 136.7 mW at the top (R21), and the 1.2 tile's own 2.94 mW and 0.88 mW.
+     - sign-off `power` and `goals` of both levels
+     - closed
+   * - PR-3
+     - Release 1.2.1 named two designs: the routed 1.2 top with the mend (sections 11.1 to 11.3) and the levels built anew (section 11.5), and a top placed anew cannot keep the 1.2 top's placement.
+     - moderate
+     - Release 1.2.1 is the new run alone, and sections 11.1 to 11.3 say so. Its `[frozen]` table keeps the 1.2 levels' outline, pins and pin order, which a new run can keep, and the mend comes from its sources. The routed-top mend of 1.2.1 in run R20 is superseded.
+     - sign-off `frozen` of both levels
+     - closed
+   * - PR-4
+     - "Each gate's enable is exactly the load condition of its registers" is not true of the configuration gate and the mean and limit gate, which cover many registers: without their own selects, segment 5 would take segment 3's published values.
+     - minor
+     - The plan states each of the two enables as the OR of its registers' conditions, and every register keeps its own select in the RTL, which the change does not touch.
+     - bench `statistics`, `segments` and `random`, which compare every flag and statistics word with the model
+     - closed
+   * - PR-5
+     - "Reset holds every new gate open" took in the table read gates, which section 5.5 closes in reset, and the first window read after a reset was allowed to pass or block, although no table holds a row then.
+     - minor
+     - The plan limits the first rule to the tile's gates, and the gate check requires the first read after a reset to pass.
+     - gate check, runs `reset` and `random`
+     - closed
+   * - PR-6
+     - The gate table said a read is left out where the table's output holds the row, which after a write to that row is true of stale contents.
+     - minor
+     - The table names the rule: the last row read, with no write since.
+     - gate check
+     - closed
+   * - PR-7
+     - The entry gates' free window opens at the `SWATH_END` edge, so an entry gate may pass a spurious edge before the statistics engine starts at n + 20.
+     - minor
+     - None. The window is that of the tile's own gate (plan section 5.2). The last updates' edges inside it must still pass, which the gate check requires.
+     - gate check
+     - open
+

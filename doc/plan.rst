@@ -882,22 +882,25 @@ next state without that term, so a word due in that cycle showed its packet
 and last bits with `res_valid` low, against the rule of interface
 specification section 6.1. Both now take `rst_n` as `res_valid` does. The
 mend is one patch in eco/maintenance, applied after the released patches to
-the sources of releases 1.1 and 1.3, and each maintenance release is its
-release's routed top with the mend, over the same tile.
+the sources of releases 1.1 and 1.3. Releases 1.1.1 and 1.3.1 are their
+release's routed top with the mend, over the same tile. Release 1.2.1 also
+takes the power change of section 11.5, so both its levels are built anew.
+The table gives the levels of each.
 
-=============== =============================== ===============================
-Release         Tile                            Top
-=============== =============================== ===============================
-1.1.1           release 1.0 tile                release 1.1 top and the mend
-1.2.1           release 1.2 tile                release 1.2 top and the mend
-1.3.1           release 1.3 spare tile          release 1.3 changed top and the mend
-=============== =============================== ===============================
+=============== =================================== ===================================
+Release         Tile                                Top
+=============== =================================== ===================================
+1.1.1           release 1.0 tile                    release 1.1 top and the mend
+1.2.1           grade tile with the power change    grade top built anew with the mend
+                                                    and the power change
+1.3.1           release 1.3 spare tile              release 1.3 changed top and the mend
+=============== =================================== ===================================
 
 11.2 The change on each top
 ---------------------------
 
 Each field flop takes its old next state and'ed with a term that carries the
-reset input. On the 1.1 and 1.2 tops, which have no spare cells, a new AND2
+reset input. On the 1.1 top, which has no spare cells, a new AND2
 sits beside each flop, every base cell is locked and only fill gives way. On
 the 1.3 top the mend is made in metal alone, on a spare NAND2 and a spare
 inverter for each flop, as the change of section 10.3 was. The same stage does
@@ -905,7 +908,7 @@ both: it resolves the mapping on the routed top, places or takes the cells,
 routes the nets whose pins changed and fails if a base cell moved or the
 router left a marker.
 
-On the 1.1 and 1.2 tops the term is the reset input itself, from the leaf of
+On the 1.1 top the term is the reset input itself, from the leaf of
 its buffer tree nearest to the flop that no hold cell drives. On the 1.3 top
 that leaf is a BUFx3 that also drives the reset path into the decoder, the
 top's tightest input path (+33.2 ps in the sign-off of run R19), and has no
@@ -915,11 +918,14 @@ for any word, which is true whenever the packet or last bit can be 1, so the
 product is the same function, and the sign-off's equivalence check proves it.
 It costs the `res_valid` path 17 ps of its 117 ps in the flow's timing.
 
-A top without spares changes 5 nets: the two new outputs, the two old next
+The 1.1 top changes 5 nets: the two new outputs, the two old next
 states and the reset leaf. The 1.3 top changes 11: four nets of its own, the
 two old next states, the `res_valid` net and the four tie nets of the spares. With
 the neighbours that the router may move, the sign-off allows 30 rerouted nets
-and 2 added cells (none on the 1.3 top).
+and 2 added cells (none on the 1.3 top). The 1.2.1 top takes the mend
+from its sources, as any register's logic. Run R20 made the 1.2.1 mend on
+the routed 1.2 top as on the 1.1 top, before the power change replaced
+that layout.
 
 11.3 Sustained workload power
 -----------------------------
@@ -943,8 +949,8 @@ Level                               Whole run       Sustained (R20)
 =================================== =============== ===============
 tile, release 1.0 (1.1.1)           6.35 mW (R13)   9.60 mW
 top, release 1.1.1                  122.3 mW (R13)  171.4 mW
-tile, release 1.2 (1.2.1)           7.02 mW (R15)   10.61 mW
-top, release 1.2.1                  130.3 mW (R15)  184.2 mW
+tile, release 1.2                   7.02 mW (R15)   10.61 mW
+top, release 1.2 and the mend       130.3 mW (R15)  184.2 mW
 spare tile, release 1.3 (1.3.1)     7.12 mW (R19)   10.75 mW
 top, release 1.3.1                  131.4 mW (R19)  185.7 mW
 =================================== =============== ===============
@@ -957,15 +963,14 @@ although they change only on writes, because every entry and every register
 behind the tile's gate is clocked in every cycle of traffic.
 
 The grade's goal of at most 140 mW (section 9.8) was derived from release
-1.1's whole-run figure, and releases 1.2.1 and 1.3.1 miss it by 44.2 and
-45.7 mW. The goal stands. It cannot be met by a change on the routed tops:
-one access of each memory a cycle and the specification's estimates hold the
-memories at 90 mW, which leaves 50 mW for the eight tiles and the top's own
-cells against 95.5 mW now. The tiles' share would fall with a clock gate for
-each segment-file entry, so that only the entry written in a cycle is
-clocked, and one for the configuration registers. Both are changes of the
-tile's RTL and layout and of every top above it, and neither has been made.
-The idle limits hold as ratios, and a larger workload figure lowers them.
+1.1's whole-run figure, and the grade's levels with the mend miss it by
+44.2 mW and the 1.3.1 top by 45.7 mW. The goal stands. It cannot be met by
+a change on the routed tops: one access of each memory a cycle and the
+specification's estimates hold the memories at 90 mW, which leaves 50 mW for
+the eight tiles and the top's own cells against 95.5 mW. Release 1.2.1
+therefore takes the design change of section 11.5. Releases 1.1.1 and 1.3.1
+do not take it yet. The idle limits hold as ratios, and a larger workload
+figure lowers them.
 
 11.4 Shift-mode constraints
 ---------------------------
@@ -983,3 +988,112 @@ run R20 it finds none of the tile's 3,986 hops and none of the top's 1,746
 untimed, where the constraints that held `scan_en` left 3,895 and 1,411 of
 them untimed. The top's hops include its eight lockup latches, and the flat
 check times the joins into the tiles' chains.
+
+11.5 Power change of release 1.2.1
+----------------------------------
+
+Release 1.2.1 meets the grade's goal of at most 140 mW on the sustained
+window with two changes of the design, and both its levels are therefore
+built anew. The grade's tile and top are placed and routed from the release
+1.1.1 sources with the patches of eco/power, with the grade's constraints and
+settings, and each is a drop-in for its release 1.2 level at the same
+outline, pins and pin order. The top also takes the mend of section 11.1 from
+its sources.
+
+In the release 1.2 tile the segment file's 2,095 registers (sixteen entries
+of 97 bits, the means and limits, and the update stage) took 2.94 mW of the
+tile's 10.61 mW on the sustained window, and the 630 configuration registers
+0.88 mW (run R20). An entry loads only at an update of its segment or at
+its clear, and the configuration only at a write, but every register behind
+the tile's gate was clocked at every edge of traffic. Each table took 2.89 mW
+in its read clock pin, since the pin takes 1.345 pJ an edge whatever the
+access (section 5.5), and every window read its table.
+
+**Clock gates inside the tile.** Eighteen clock gates sit behind the tile's
+gate, each the kit's gate behind the same wrapper with its test enable on
+`scan_en`: one for each of the sixteen entries of the segment file, one for
+the mean and limit registers and one for the configuration registers. An
+entry gate's enable is the entry's load condition: reset, the update select
+of its segment or the statistics read that clears it. The mean and limit
+gate's enable is reset or any statistics write, and the configuration
+gate's reset or any configuration write. Each register behind these two
+keeps its own select, so it loads at exactly the edges at which it loaded
+before, and every register of the tile takes the same value at every edge.
+
+**Table reads left out.** A window reads the row given by the top six bits
+of its code, and neighbouring windows often share it. The table's read port
+loads its output only at a read edge, so the output still holds the last
+row read. Each table port keeps that row in `last_row` and a bit
+`last_row_held`, both on the result path's gated clock. At every edge at
+which the table is written, the bit is cleared, even where a read falls at
+the same edge, and it is also cleared in reset. At every other read edge it
+is set. A window's read is needed unless the bit is set and the window's row
+equals `last_row`, and the read gate and the table's read enable take that
+condition in place of the code valid. The nibble select and the segment
+register are unchanged, since the output holds the window's row either way.
+Table writes are accepted only in IDLE and BUSY (interface specification),
+when no window is on its way to a table, so a read and a write of one table
+never meet in traffic.
+
+The table gives the edges of the new gates in functional mode, counted as in
+section 5.2 from a beat at the tap pins in cycle 0. The rows of section 5.2
+and the row buffer and write gates of section 5.5 stand, and the table read
+row replaces that of section 5.5.
+
+=============================== =============================================== ==========================
+Gate                            Cause                                           Edges passed
+=============================== =============================================== ==========================
+table k read (8)                pixel beat that completes a window in tile k,   12
+                                unless table k's output holds the window's row
+                                (last read of that row, no write since)
+tile k entry s (128)            pixel beat that completes a window in tile k,   17
+                                classified into segment s
+tile k entry s                  statistics read of the entry                    (turnaround, free)
+tile k mean and limit (8)       statistics write of tile k                      (turnaround, free)
+tile k configuration (8)        configuration write to tile k                   4
+=============================== =============================================== ==========================
+
+The statistics engine's reads and writes of the segment files fall in the
+turnaround, whose order is free, so the entry and mean and limit gates may
+pass any edge of the tile's free window of section 5.2. That window opens at
+the `SWATH_END` edge, so it also covers the last updates of the swath, whose
+edges must still pass. Every other edge is blocked. The tile's new gates are
+held open in reset, since reset is in each enable, and like the other gates
+they are unspecified over the reset window of section 5.2. The table read
+gates are closed in reset, as in section 5.5. No window reaches a table in
+the reset window, so a table holds no row after it, and the first window read
+after a reset passes its edge.
+
+The gate check of section 5.3 finds the 178 gates of sections 5.2, 5.5 and
+this section (11 and 23 and 144), follows each window's row and segment from
+the reference model, and checks every edge against this table. It fails on
+the release's sources with each change undone in the enables (each table
+read gate on the code valid alone, or each entry gate held open), which the
+top's sign-off plants as faults.
+
+The measured effect is below, at the typical corner on the sustained window
+(R21). In the bench's workload the tables' reads fell from 1,428 in the
+window to between 484 and 560. The tile takes 6.44 mW against 10.61 mW: its
+segment file 0.53 mW, its configuration registers under 0.01 mW. The tile's
+new gates and their later clock edges cost 1,004 more hold cells (1,340
+against 336) and 1,161 more cells in all (19,772 against 18,611), with no
+loss of setup slack in the flow's timing.
+
+=================================== =============== ===============
+Level                               1.2 and mend    1.2.1
+=================================== =============== ===============
+tile                                10.61 mW (R20)  6.44 mW (R21)
+top with tiles                      184.2 mW (R20)  136.7 mW (R21)
+=================================== =============== ===============
+
+Release 1.3.1 was also built anew with the change in run R21: the spare
+tile and the spare base top from the release 1.2.1 sources, and the status
+state field in metal on the base's spares as in section 10.3. The spare
+tile signed off. On the top, the nearest spare flop on the free-running
+clock hangs on a tree net near the clock root, with its edge about 400 ps
+ahead of `status_fresh`'s, and the change stage took it, so the change
+failed setup and hold by hundreds of picoseconds. Taking only spare flops
+whose clock arrives within 50 ps of `status_fresh`'s put the second state
+flop 20 um from `status_fresh`, and the sign-off missed setup by 3.3 ps on
+the reset input to that flop. Release 1.3.1 therefore stays the change of
+section 11.2 on release 1.3, and misses the goal.
