@@ -268,13 +268,18 @@ chains shifts 4,203 or 4,204 flops (plan section 10.2).
 ===============================================
 
 The maintenance releases replace releases 1.1, 1.2 and 1.3 for hand-off.
-Each is its release's routed top with one change of its result register,
-over the same tile, and keeps that release's outline, pins, pin order,
-supply straps, scan chains and timing budgets. `make signoff-1.1.1`, `make
-signoff-1.2.1` and `make signoff-1.3.1` build and sign them off, and `make
-handoff-1.1.1 RUN=NAME` (and so on) collects each in build/handoff_1.1.1,
-handoff_1.2.1 or handoff_1.3.1 with the contents of section 1, its abstracts
-checked against its release's. Their figures come from run R20.
+Releases 1.1.1 and 1.3.1 are their release's routed top with one change of
+its result register, over the same tile. Release 1.2.1 builds both levels
+of the grade anew with that change and a power change inside the tile and
+at the tables (plan section 11.5). Each keeps its release's outline, pins,
+pin order, supply straps and timing budgets, and 1.1.1 and 1.3.1 keep their
+scan chains too; the 1.2.1 levels restitch theirs, with the same chain
+count and ports. `make signoff-1.1.1`, `make signoff-1.2.1` and `make
+signoff-1.3.1` build and sign them off, and `make handoff-1.1.1 RUN=NAME`
+(and so on) collects each in build/handoff_1.1.1, handoff_1.2.1 or
+handoff_1.3.1 with the contents of section 1, its abstracts checked against
+its release's. The figures of 1.1.1 and 1.3.1 come from run R20, those of
+1.2.1 from run R21.
 
 The chip sees one functional change. In the first cycle in which `rst_n` is
 low, `res_pkt` and `res_last` are now low with `res_valid`, as interface
@@ -288,28 +293,33 @@ over a window of full-rate lines, at the typical corner, in the sign-off
 and in the hand-off's power reports.
 
 =================================== ================== ================== ==================
-Figure                              1.1.1 (R20)        1.2.1 (R20)        1.3.1 (R20)
+Figure                              1.1.1 (R20)        1.2.1 (R21)        1.3.1 (R20)
 =================================== ================== ================== ==================
-one tile                            9.60 mW            10.61 mW           10.75 mW
-block with tiles                    171.4 mW           184.2 mW           185.7 mW
-idle, standard cells                4.62%              4.67%              5.07%
-idle total, with memories           4.62% (estimate)   4.53% (estimate)   4.80% (estimate)
-static drop, top and tile           0.84% and 0.30%    0.97% and 0.33%    0.97% and 0.34%
+one tile                            9.60 mW            6.44 mW            10.75 mW
+block with tiles                    171.4 mW           136.7 mW           185.7 mW
+idle, standard cells                4.62%              7.12%              5.07%
+idle total, with memories           4.62% (estimate)   6.81% (estimate)   4.80% (estimate)
+static drop, top and tile           0.84% and 0.30%    1.17% and 0.34%    0.97% and 0.34%
 =================================== ================== ================== ==================
 
 The grade's goal of at most 140 mW for the block was set from release 1.1's
-whole-run figure, and releases 1.2.1 and 1.3.1 miss it, so their tops are
-not signed off (plan section 11.3). The chip's power budget should take the
-figures above.
+whole-run figure. Release 1.2.1 meets it with the power change, and release
+1.3.1 misses it, so its top is not signed off (plan sections 11.3 and
+11.5). The chip's power budget should take the figures above.
+
+The power change leaves the block's ports and their timing as they were.
+Inside the tile, eighteen more clock gates sit behind the tile's gate, and
+the tables' read clocks pass fewer edges, so a chip-level power analysis
+should take the release's own netlists and activity, not release 1.2's.
 
 9. Open items
 =============
 
 The block's open items are listed below.
 
-- The sustained power of the 1.2.1 and 1.3.1 blocks, 184.2 and 185.7 mW,
-  exceeds the grade's goal of 140 mW, and the 1.1.1 block's, 171.4 mW,
-  exceeds release 1.0's whole-run 159.4 mW (plan section 11.3).
+- The sustained power of the 1.3.1 block, 185.7 mW, exceeds the grade's
+  goal of 140 mW (plan sections 11.3 and 11.5). The 1.1.1 block's, 171.4
+  mW, lies below release 1.0's on the same window (193.4 mW, R21).
 
 - The top's mutant check catches 13 of 20 mutants of its control draw, one
   short of the bar, so the top is not signed off, in release 1.1 and in the

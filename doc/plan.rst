@@ -1077,7 +1077,10 @@ window to between 484 and 560. The tile takes 6.44 mW against 10.61 mW: its
 segment file 0.53 mW, its configuration registers under 0.01 mW. The tile's
 new gates and their later clock edges cost 1,004 more hold cells (1,340
 against 336) and 1,161 more cells in all (19,772 against 18,611), with no
-loss of setup slack in the flow's timing.
+loss of setup slack in the flow's timing. The idle ratio of section 6
+rises, since the workload's figure falls: the idle standard cells take 4.41
+mW against 61.9 mW over the window, 7.12% against the limit of 15% (4.67%
+in R20, against 95.1 mW).
 
 =================================== =============== ===============
 Level                               1.2 and mend    1.2.1

@@ -21,7 +21,10 @@ give the flow's own report of the last layouts (the top's worst path there is
 an output that the sign-off times 35 ps looser, plan section 9.1), and R17's,
 R18's and R19's the sign-off's, R18's and R19's top rows those of the
 changed top. R20 is the maintenance releases 1.1.1 (at 1.0 GHz), 1.2.1 and
-1.3.1, whose rows give the sign-off's figures of each level.
+1.3.1, whose rows give the sign-off's figures of each level. R21 is release
+1.2.1 built anew with the power change, whose rows give the sign-off's
+figures and replace R20's 1.2.1 rows, and the 1.3.1 top's failed try with
+the same change, whose row gives the sign-off's slack check alone.
 The runs are listed below.
 
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
@@ -57,4 +60,7 @@ R20   txc_tile   release 1.2.1   +45.7      0          +6.3       0          0  
 R20   txc_top    release 1.2.1   +45.3      0          +11.5      0          0       2,301.6      r20_maintenance.rst
 R20   txc_tile   release 1.3.1   +39.8      0          +4.4       0          0       2,994.5      r20_maintenance.rst
 R20   txc_top    release 1.3.1   +31.6      0          +4.2       0          0       2,369.1      r20_maintenance.rst
+R21   txc_tile   release 1.2.1   +43.0      0          +4.6       0          0       3,030.7      r21_power.rst
+R21   txc_top    release 1.2.1   +24.2      0          +12.9      0          0       2,360.8      r21_power.rst
+R21   txc_top    1.3.1 try       -3.3       -3.3       +8.0       0                               r21_power.rst
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================

@@ -59,6 +59,26 @@ txc_tile_1100_spares,setup_slack_ns,0.039774
 txc_tile_1100_spares,synth_cells,17328
 txc_tile_1100_spares,timed_endpoints,16079
 txc_tile_1100_spares,wire_length_um,80108.9
+txc_tile_121,bench_cycles,13614
+txc_tile_121,bench_idle_end_ns,12476.6
+txc_tile_121,bench_idle_start_ns,3376.56
+txc_tile_121,bench_latency_cycles,17
+txc_tile_121,bench_pixels_per_cycle,8
+txc_tile_121,bench_turnaround_cycles,1366
+txc_tile_121,bench_workload_end_ns,7152.14
+txc_tile_121,bench_workload_start_ns,5824.46
+txc_tile_121,cell_area_um2,3030.7
+txc_tile_121,core_area_um2,4810.09
+txc_tile_121,die_area_um2,5120.47
+txc_tile_121,excepted_endpoints,0
+txc_tile_121,exceptions,2
+txc_tile_121,hold_slack_ns,0.004585
+txc_tile_121,period_ns,0.909
+txc_tile_121,power_mw,6.44308
+txc_tile_121,setup_slack_ns,0.042972
+txc_tile_121,synth_cells,17332
+txc_tile_121,timed_endpoints,16029
+txc_tile_121,wire_length_um,85939.9
 txc_top,bench_cycles,13614
 txc_top,bench_idle_end_ns,13710.5
 txc_top,bench_idle_start_ns,3710.5
@@ -177,18 +197,18 @@ txc_top_121,bench_pixels_per_cycle,8
 txc_top_121,bench_turnaround_cycles,1366
 txc_top_121,bench_workload_end_ns,7152.14
 txc_top_121,bench_workload_start_ns,5824.46
-txc_top_121,cell_area_um2,2301.63
+txc_top_121,cell_area_um2,2360.76
 txc_top_121,core_area_um2,78550
 txc_top_121,die_area_um2,79840.1
 txc_top_121,excepted_endpoints,0
 txc_top_121,exceptions,2
-txc_top_121,hold_slack_ns,0.011516
+txc_top_121,hold_slack_ns,0.012918
 txc_top_121,period_ns,0.909
-txc_top_121,power_mw,184.222
-txc_top_121,setup_slack_ns,0.045298
-txc_top_121,synth_cells,8575
-txc_top_121,timed_endpoints,11464
-txc_top_121,wire_length_um,365647
+txc_top_121,power_mw,136.725
+txc_top_121,setup_slack_ns,0.024175
+txc_top_121,synth_cells,8815
+txc_top_121,timed_endpoints,11688
+txc_top_121,wire_length_um,363626
 txc_top_131,bench_cycles,13614
 txc_top_131,bench_idle_end_ns,12476.6
 txc_top_131,bench_idle_start_ns,3376.56
