@@ -922,12 +922,11 @@ spares-%: FORCE
 	$(MAKE) $* $(SPARES_VARS)
 
 # Spare cells of both levels by kind, tied and unloaded, and within the
-# plan's distance of every cell (plan section 10.2). On the changed top,
-# the spares that the change took are exempt from the tie and load rules,
-# and on the 1.3.1 top those of the maintenance change too.
+# plan's distance of every cell (plan section 10.2). On the changed tops
+# of releases 1.3 and 1.3.1, the spares that the change took are exempt
+# from the tie and load rules.
 SPARE_MAP_REPORT = $(METAL)/report/change/mapping.txt
-SPARES_USED = $(if $(filter top_1100_metal top_131,$(notdir $(CHECK_TOP))),--used $$(awk 'FNR > 1 {print $$3}' $(SPARE_MAP_REPORT) \
-                $(if $(filter top_131,$(notdir $(CHECK_TOP))),$(MAINT_TOP)/report/change/mapping.txt)))
+SPARES_USED = $(if $(filter top_1100_metal top_131,$(notdir $(CHECK_TOP))),--used $$(awk 'FNR > 1 {print $$3}' $(SPARE_MAP_REPORT)))
 
 spare-check: $(TILE_FINAL)/txc_tile.def $(CHECK_TOP_FINAL)/txc_top.def
 	mkdir -p $(CHECK_BUILD)/spares
@@ -944,27 +943,29 @@ metal-%: FORCE
 # stage maps the gates of eco/1.3 onto spare cells and routes the nets
 # that it touches (plan section 10.3). Its sign-off compares the result
 # with the patched RTL resynthesized, so these rules run as spares-TARGET.
-METAL       := $(BUILD)/top_1100_metal
-METAL_ROUTE := $(METAL)/route
-METAL_FINAL := $(METAL)/final
-METAL_MAP   := eco/1.3/status_state_map.tcl
+METAL         := $(BUILD)/top_1100_metal
+METAL_ROUTE   := $(METAL)/route
+METAL_FINAL   := $(METAL)/final
+METAL_MAP     := eco/1.3/status_state_map.tcl
+METAL_SOURCES := $(ECO13)
+METAL_RTL     := $(patsubst rtl/%,$(METAL_SOURCES)/rtl/%,$(TOP_SOURCES))
 
-$(METAL)/synth/inputs.sha: $(ECO13)/patched $(TILE_VIEWS)/txc_tile_SS.lib FORCE
-	$(call stamp,$(TOP_ECO13_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE))
+$(METAL)/synth/inputs.sha: $(METAL_SOURCES)/patched $(TILE_VIEWS)/txc_tile_SS.lib FORCE
+	$(call stamp,$(METAL_RTL) $(TOP_SDC) $(TILE_VIEWS)/txc_tile_SS.lib tools/synth.tcl tools/tools.mk,$(TOP_LIBS) $(SYNTH_DONT_USE))
 
 $(METAL)/synth/txc_top.v: $(METAL)/synth/inputs.sha
 	rm -rf $(@D)/stages
-	SYNTH_TOP=txc_top SYNTH_OUT_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_ECO13_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_TOP=txc_top SYNTH_OUT_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_RTL="$(METAL_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_HELPER_DIR=$(SDC_HELPER) \
 	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 
-$(METAL_ROUTE)/inputs.sha: $(TOP_ROUTE)/fill.odb FORCE
-	$(call stamp,$(TOP_ROUTE)/fill.odb $(METAL_MAP) flow/metal_eco.tcl $(TOP_STAGE_SCRIPTS),$(TOP_LIBS))
+$(METAL_ROUTE)/inputs.sha: $(TOP_ROUTE)/fill.odb $(TOP_FINAL)/txc_top.spef FORCE
+	$(call stamp,$(TOP_ROUTE)/fill.odb $(TOP_FINAL)/txc_top.spef $(METAL_MAP) flow/metal_eco.tcl $(TOP_STAGE_SCRIPTS),$(TOP_LIBS))
 
 $(METAL_ROUTE)/fill.odb: $(METAL_ROUTE)/inputs.sha
 	mkdir -p $(METAL)/report/change $(METAL_FINAL)
 	$(top_route_env) LOG_DIR=$(METAL_ROUTE) FINAL_DEF=$(METAL_FINAL)/txc_top.def STAGE=metal_eco \
-	IN_DB=$(TOP_ROUTE)/fill.odb ECO_MAP=$(METAL_MAP) OUT_DB=$@ REPORT_DIR=$(METAL)/report/change \
+	IN_DB=$(TOP_ROUTE)/fill.odb BASE_SPEF=$(TOP_FINAL)/txc_top.spef ECO_MAP=$(METAL_MAP) OUT_DB=$@ REPORT_DIR=$(METAL)/report/change \
 	$(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(METAL_ROUTE)/metal_eco.log
 
 $(METAL_FINAL)/txc_top.def $(METAL_FINAL)/txc_top.v: $(METAL_ROUTE)/fill.odb ;
@@ -1055,6 +1056,7 @@ handoff-1.3:
 # patches of eco/power as well. The released copies under build/eco and
 # build/eco_1.3 stay as they are.
 MAINT_PATCHES := $(sort $(wildcard eco/maintenance/*.patch))
+POWER_PATCHES := $(sort $(wildcard eco/power/*.patch))
 MAINT_11      := $(BUILD)/eco_1.1.1
 MAINT_12      := $(BUILD)/eco_1.2.1
 MAINT_13      := $(BUILD)/eco_1.3.1
@@ -1063,7 +1065,7 @@ $(MAINT_11)/sources.sha: $(ECO)/patched FORCE
 	$(call stamp,$(ECO)/sources.sha $(MAINT_PATCHES),)
 
 $(MAINT_13)/sources.sha: $(ECO13)/patched FORCE
-	$(call stamp,$(ECO13)/sources.sha $(MAINT_PATCHES),)
+	$(call stamp,$(ECO13)/sources.sha $(MAINT_PATCHES) $(POWER_PATCHES),)
 
 $(MAINT_11)/patched: $(MAINT_11)/sources.sha
 	rm -rf $(MAINT_11)/rtl $(MAINT_11)/tests $(MAINT_11)/tb $(MAINT_11)/models
@@ -1074,17 +1076,18 @@ $(MAINT_11)/patched: $(MAINT_11)/sources.sha
 $(MAINT_13)/patched: $(MAINT_13)/sources.sha
 	rm -rf $(MAINT_13)/rtl $(MAINT_13)/tests $(MAINT_13)/tb $(MAINT_13)/models $(MAINT_13)/doc
 	cp -r $(ECO13)/rtl $(ECO13)/tests $(ECO13)/tb $(ECO13)/models $(ECO13)/doc $(MAINT_13)/
-	for patch in $(MAINT_PATCHES); do patch -d $(MAINT_13) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(MAINT_PATCHES) $(POWER_PATCHES); do patch -d $(MAINT_13) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 maintenance-sources: $(MAINT_11)/patched $(MAINT_12)/patched $(MAINT_13)/patched
 
-# Each maintenance top is its release's routed top with the mend of
-# eco/maintenance (plan section 11): on release 1.3's changed top in
-# metal alone, on spare cells; on the 1.1 and 1.2 tops as new cells
-# beside the result flops, every base cell in place. The rules below run
-# for one release at a time, under the variables that r111-TARGET,
-# r121-TARGET and r131-TARGET set, as grade-TARGET does for the grade.
+# The release 1.1.1 top is the routed release 1.1 top with the mend of
+# eco/maintenance as new cells beside the result flops, every base cell
+# in place (plan section 11.2). The rules below run under the variables
+# that r111-TARGET sets, as grade-TARGET does for the grade. With spare
+# cells (MAINT_CELLS=spares) they make the mend in metal alone, as run
+# R20 did on release 1.3's changed top (result_fields_spares.tcl, at
+# commit f278592).
 MAINT_TOP     ?= $(BUILD)/top_111
 MAINT_BASE    ?= $(TOP_ECO)
 MAINT_MAP     ?= eco/maintenance/result_fields_cells.tcl
@@ -1095,15 +1098,9 @@ MAINT_FINAL   := $(MAINT_TOP)/final
 MAINT_RTL      = $(patsubst rtl/%,$(MAINT_SOURCES)/rtl/%,$(TOP_SOURCES))
 
 MAINT_111_VARS = MAINT_TOP=$(BUILD)/top_111 CHECK_TOP=$(BUILD)/top_111 HANDOFF=$(BUILD)/handoff_1.1.1
-MAINT_131_VARS = $(SPARES_VARS) MAINT_TOP=$(BUILD)/top_131 CHECK_TOP=$(BUILD)/top_131 HANDOFF=$(BUILD)/handoff_1.3.1 \
-                 MAINT_BASE=$(METAL) MAINT_MAP=eco/maintenance/result_fields_spares.tcl MAINT_CELLS=spares \
-                 MAINT_SOURCES=$(MAINT_13)
 
 r111-%: FORCE
 	$(MAKE) $* $(MAINT_111_VARS)
-
-r131-%: FORCE
-	$(MAKE) $* $(MAINT_131_VARS)
 
 # the patched RTL synthesized, which the sign-off compares the change with
 $(MAINT_TOP)/synth/inputs.sha: $(MAINT_SOURCES)/patched $(TILE_VIEWS)/txc_tile_SS.lib FORCE
@@ -1165,7 +1162,6 @@ maintenance-final: $(MAINT_TOP)/txc_top.png $(foreach run,$(TOP_REPORT_RUNS),$(M
 # configuration registers, leave out a table read where the table's
 # output holds the window's row, and extend the gate check to both.
 # r121-TARGET runs any target for it, as grade-TARGET does for the grade.
-POWER_PATCHES := $(sort $(wildcard eco/power/*.patch))
 R121_TILE     := $(BUILD)/tile_121
 R121_TOP      := $(BUILD)/top_121
 
@@ -1186,6 +1182,27 @@ MAINT_121_VARS = $(GRADE_VARS) TILE=$(R121_TILE) TILE_RTL="$(patsubst rtl/%,$(MA
 
 r121-%: $(MAINT_12)/patched FORCE
 	$(MAKE) $* $(MAINT_121_VARS)
+
+# Release 1.3.1 is release 1.3 built anew with the mend and the power
+# change (plan section 11.5): the spare tile and the spare base top from
+# the release 1.2.1 sources, with release 1.3's settings, and the status
+# state field made in metal on the base's spares, as in release 1.3, into
+# folders of its own. Its sign-off compares the changed top with the
+# release 1.3.1 sources, which are release 1.3's with the patches of
+# eco/maintenance and eco/power.
+R131_TILE := $(BUILD)/tile_131
+R131_BASE := $(BUILD)/top_131_base
+R131_TOP  := $(BUILD)/top_131
+
+MAINT_131_VARS = $(SPARES_VARS) TILE=$(R131_TILE) TILE_RTL="$(patsubst rtl/%,$(MAINT_13)/rtl/%,$(TILE_RTL))" \
+                 TILE_SIGNOFF=signoff/txc_tile_131.toml \
+                 TOP=$(R131_BASE) TOP_RTL="$(patsubst rtl/%,$(MAINT_12)/rtl/%,$(TOP_SOURCES))" \
+                 TOP_SOURCE_DEPS=$(MAINT_12)/patched TOP_SETTINGS=flow/txc_top_131_settings.tcl \
+                 METAL=$(R131_TOP) METAL_SOURCES=$(MAINT_13) \
+                 TOP_SIGNOFF=signoff/txc_top_131.toml CHECK_TOP=$(R131_TOP) HANDOFF=$(BUILD)/handoff_1.3.1
+
+r131-%: $(MAINT_12)/patched $(MAINT_13)/patched FORCE
+	$(MAKE) $* $(MAINT_131_VARS)
 
 # Each release target builds the release's levels and its maintenance
 # top, signs off its tile and that top one at a time, and runs every own
@@ -1215,10 +1232,12 @@ signoff-1.2.1:
 	@if [ -s $(call MAINT_FAILED,1.2.1) ]; then echo "failed:"; cat $(call MAINT_FAILED,1.2.1); exit 1; fi
 
 signoff-1.3.1:
-	$(MAKE) -j2 release-1.1-levels release-1.3-levels
-	$(MAKE) r131-maintenance-final
+	$(MAKE) -j2 release-1.1-levels grade-levels
+	$(MAKE) r131-tile-final r131-tile-views
+	$(MAKE) r131-top-final
+	$(MAKE) r131-change-final
 	rm -f $(call MAINT_FAILED,1.3.1)
-	for config in txc_tile_1100_spares txc_top_131; do \
+	for config in txc_tile_131 txc_top_131; do \
 	  signoff run -j $(THREADS) signoff/$$config.toml $(SIGNOFF_FLAGS) || echo "sign-off of $$config" >> $(call MAINT_FAILED,1.3.1); \
 	done
 	$(MAKE) -k $(addprefix r131-,$(SIGNOFF_CHECKS) spare-check) || echo "own checks" >> $(call MAINT_FAILED,1.3.1)
@@ -1322,5 +1341,5 @@ test:
 	signoff run signoff/txc_top_1100_metal.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_test_txc_top_1100_metal
 	signoff run signoff/txc_top_111.toml -j $(THREADS) --only lock,design,bench,faults --out $(BUILD)/signoff_test_txc_top_111
 	signoff run signoff/txc_top_121.toml -j $(THREADS) --only lock,design,bench,coverage,faults --out $(BUILD)/signoff_test_txc_top_121
-	signoff run signoff/txc_top_131.toml -j $(THREADS) --only lock,design,bench,faults --out $(BUILD)/signoff_test_txc_top_131
+	signoff run signoff/txc_top_131.toml -j $(THREADS) --only lock,design,bench,coverage,faults --out $(BUILD)/signoff_test_txc_top_131
 	tests/cases/check_spares_cases.sh

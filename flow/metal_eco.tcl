@@ -91,10 +91,23 @@ proc tree_root {net} {
 # spare that the change leaves in place (a spare flop's chain output),
 # 'base' a net that the base keeps by name, 'takes' a base input that the
 # gate then drives, 'net' a net of the change.
-set new_nets  {}
-set touched   {}
-set takeovers {}
-set plan      {}
+set new_nets    {}
+set touched     {}
+set takeovers   {}
+set plan        {}
+set flop_clocks {}
+
+# A spare flop's clock may hang anywhere in the tree, so with a window
+# set the stage takes only flops whose clock arrives at SS within it of
+# the clock of the cell that they stand in beside. Arrivals come from the
+# base's extracted wires.
+if {[info exists eco_flop_clock_window]} {
+  read_spef $::env(BASE_SPEF)
+}
+
+proc clock_arrival {inst} {
+  sta::pin_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
 foreach {gate kind near connections} $change_gates {
   set anchor [centre [[find_cell $near] getBBox]]
   set pins {}
@@ -161,19 +174,38 @@ foreach {gate kind near connections} $change_gates {
     lappend touched $net
   }
 
+  # A gate that drives the D pin of an earlier flop of the change sits
+  # near that flop rather than near its cell of the base, since a spare
+  # gate of the smallest drive is slow on a long wire.
+  if {[info exists eco_gate_near_flop] && $eco_gate_near_flop && [dict exists $pins Y]} {
+    foreach {earlier earlier_kind spare distance earlier_pins} $plan {
+      if {$earlier_kind eq "flop" && [dict exists $earlier_pins D] && [dict get $earlier_pins D] eq [dict get $pins Y]} {
+        set anchor [centre [$spare getBBox]]
+      }
+    }
+  }
+
   # The nearest free spare of the kind, and for a flop one whose clock
   # comes from the same gate or port as that of the cell it sits near.
   if {![dict exists $free_spares $kind] || ![llength [dict get $free_spares $kind]]} {
     error "no free spare of kind $kind for $gate"
   }
   set clock_root ""
+  set near_arrival ""
   set near_clock [[find_cell $near] findITerm CLK]
   if {$kind eq "flop" && $near_clock ne "NULL"} {
     set clock_root [tree_root [$near_clock getNet]]
+    if {[info exists eco_flop_clock_window]} {
+      set near_arrival [clock_arrival [find_cell $near]]
+    }
   }
   set best ""
   foreach inst [dict get $free_spares $kind] {
     if {$clock_root ne "" && [tree_root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
+    if {$near_arrival ne ""} {
+      set lag [expr {[clock_arrival $inst] - $near_arrival}]
+      if {$lag < -[lindex $eco_flop_clock_window 0] || $lag > [lindex $eco_flop_clock_window 1]} continue
+    }
     lassign [centre [$inst getBBox]] x y
     set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
     if {$best eq "" || $distance < $best_distance} {
@@ -183,6 +215,9 @@ foreach {gate kind near connections} $change_gates {
   }
   if {$best eq ""} {
     error "no free spare flop on the clock of $near for $gate"
+  }
+  if {$near_arrival ne ""} {
+    lappend flop_clocks $gate [$best getName] [expr {[clock_arrival $best] - $near_arrival}]
   }
   dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
   lappend plan $gate $kind $best $best_distance $pins
@@ -235,6 +270,16 @@ foreach {gate kind spare distance pins} $plan {
 }
 close $mapping
 puts [exec cat $report/mapping.txt]
+
+if {[llength $flop_clocks]} {
+  set clocks [open $report/flop_clocks.txt w]
+  puts $clocks [format "%-16s %-28s %s" gate spare clock_lag_ps]
+  foreach {gate spare lag} $flop_clocks {
+    puts $clocks [format "%-16s %-28s %+12.1f" $gate $spare $lag]
+  }
+  close $clocks
+  puts [exec cat $report/flop_clocks.txt]
+}
 
 # ======================================================================
 # Routing of the touched nets

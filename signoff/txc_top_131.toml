@@ -15,14 +15,15 @@ gds   = "build/top_131/final/txc_top.gds"
 # Start database
 # ======================================================================
 
-# Release 1.3.1 is the result field mend on the changed top of release
-# 1.3, in metal alone on its spare cells, so every cell and the grid stay
-# as they are (plan section 11).
+# Release 1.3.1 is release 1.3 built anew with the mend and the power
+# change: the status state field is made in metal alone on the spares of
+# its base, so every cell and the grid stay those of the base (plan
+# sections 10.3 and 11.5).
 [frozen]
-start  = "build/top_1100_metal/final/txc_top.def"
+start  = "build/top_131_base/final/txc_top.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the result field mend of release 1.3.1 is a metal-only change on the changed top of release 1.3: its cells, fill, pins, outline and the grid's M8 and M9 stay those of the base (plan section 11)"
+reason = "the status state field of release 1.3.1 is a metal-only change on its spare base: its cells, fill, pins, outline and the grid's M8 and M9 stay those of the base (plan sections 10.3 and 11.5)"
 
 # ======================================================================
 # Goals
@@ -44,11 +45,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# plan section 11: the nets of four spare gates, the reset leaf they
-# tap, their ties, and what the router moves beside them
+# plan section 10.3: the change's own nets and those that the router
+# moves beside them
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 100
 
 # plan section 9.8: the grade's power goal, on the sustained window
 [[goal]]
@@ -69,8 +70,8 @@ to_ns   = "workload_end_ns"
 # Benches
 # ======================================================================
 
-# Clock gate edges of plan sections 5.2 and 5.5, read
-# by probes bound to every clock gate cell of the kit.
+# Clock gate edges of plan sections 5.2, 5.5 and 11.5, read by probes
+# bound to every clock gate cell of the kit.
 [[extra_bench]]
 top      = "txc_tb"
 files    = ["build/eco_1.3.1/tb/txc_model.sv", "build/eco_1.3.1/tb/txc_tb.sv", "build/eco_1.3.1/tests/gating/txc_gate_check.sv"]
@@ -102,9 +103,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "txc_tile"
-lef  = "build/tile_1100_spares/views/txc_tile.lef"
-gds  = "build/tile_1100_spares/final/txc_tile.gds"
-lib  = { slow = "build/tile_1100_spares/views/txc_tile_SS.lib", typical = "build/tile_1100_spares/views/txc_tile_TT.lib", fast = "build/tile_1100_spares/views/txc_tile_FF.lib" }
+lef  = "build/tile_131/views/txc_tile.lef"
+gds  = "build/tile_131/final/txc_tile.gds"
+lib  = { slow = "build/tile_131/views/txc_tile_SS.lib", typical = "build/tile_131/views/txc_tile_TT.lib", fast = "build/tile_131/views/txc_tile_FF.lib" }
 
 # ======================================================================
 # Scan
@@ -137,3 +138,16 @@ fails = "bench"
 patch = "tests/cases/result_fields_unmended_131.patch"
 fails = "bench"
 says  = "res_valid 0 with res_pkt 1"
+
+# The gate check is the extra bench, whose failing run the coverage
+# check counts as an error, not as a failed item, so these faults run it
+# in the project's own simulation of the same runs.
+[[fault]]
+patch   = "tests/cases/table_read_every_window_131.patch"
+command = "make r131-check-gates"
+says    = "read gate passed the edge, expected to block it"
+
+[[fault]]
+patch   = "tests/cases/entry_gates_open_131.patch"
+command = "make r131-check-gates"
+says    = "entry 0 gate passed the edge, expected to block it"
