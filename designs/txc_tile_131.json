@@ -43,7 +43,8 @@
       "+test=idle",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=segments"
+      "+test=segments",
+      "+test=upper_bits"
     ]
   },
   "spec": "doc/interface.rst",
