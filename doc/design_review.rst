@@ -438,7 +438,7 @@ targets with the scan chains balanced) give the figures that the fixes cite.
 After release 1.3 three faults were found against the interface
 specification and the requirements, each with a failing case. They are
 mended in the maintenance releases 1.1.1, 1.2.1 and 1.3.1 (plan section 11),
-and run R20 gives the figures that the fixes cite.
+and runs R20 to R22 give the figures that the fixes cite.
 
 .. list-table::
    :header-rows: 1
@@ -453,15 +453,15 @@ and run R20 gives the figures that the fixes cite.
    * - MR-1
      - After table loads, a `STATUS` beat in cycle m and `rst_n` low from m + 1 for 8 cycles: in m + 2 the pins show `res_valid` 0 with `res_pkt` 1 and `res_last` 1, against section 6.1. The same for the statistics header, the last statistics word and a line's last pixel result due in the first low cycle.
      - minor
-     - `res_pkt` and `res_last` take `rst_n` as `res_valid` does, through eco/maintenance, on every released top: new AND2 cells on the 1.1 and 1.2 tops, spares in metal on the 1.3 top.
+     - `res_pkt` and `res_last` take `rst_n` as `res_valid` does, through eco/maintenance, on every released top: new AND2 cells on the 1.1 top, and from the sources on the 1.2.1 and 1.3.1 tops built anew.
      - bench `reset_result` on RTL and final netlists; the sign-offs' faults plant the unmended RTL; sign-off `equiv`
      - closed
    * - MR-2
      - The workload run's power, which the sign-off and the idle check take as the sustained workload's, averages loads and turnarounds: the tiles complete windows in 32% of its cycles against 97.6% in sustained traffic, so the full-load figures were understated.
      - serious
-     - The maintenance benches mark a window of full-rate lines, which the sign-off's `[power]` and the idle check average (section 11.3). The tops then take 171.4, 184.2 and 185.7 mW, and the grade's 140 mW goal and release 1.0's 159.4 mW are missed; no goal is raised.
-     - sign-off `power` and `goals`; `make check-idle-power`
-     - open: met by release 1.2.1 (section 6), open on 1.1.1 and 1.3.1
+     - The maintenance benches mark a window of full-rate lines, which the sign-off's `[power]` and the idle check average (section 11.3). The grade's levels and the 1.3 top with the mend then took 184.2 and 185.7 mW against the grade's 140 mW goal, which stands; the power change of plan section 11.5 brings 1.2.1 to 136.7 mW (R21) and 1.3.1 to 136.9 mW (R22). The 1.1.1 top takes 171.4 mW against release 1.0's 193.4 mW on the same window (R20, R21).
+     - sign-off `power` and `goals`; `make check-idle-power`; `make probe-window-1.0`
+     - closed
    * - MR-3
      - With the delivered shift constraints, which held `scan_en` at 1, a timer takes the clock gates' conditional arcs, which pass no rising edge, and leaves 3,895 of the 1.3.1 tile's 3,986 scan hops and 1,411 of the top's 1,746 without a hold check.
      - serious

@@ -268,18 +268,19 @@ chains shifts 4,203 or 4,204 flops (plan section 10.2).
 ===============================================
 
 The maintenance releases replace releases 1.1, 1.2 and 1.3 for hand-off.
-Releases 1.1.1 and 1.3.1 are their release's routed top with one change of
-its result register, over the same tile. Release 1.2.1 builds both levels
-of the grade anew with that change and a power change inside the tile and
-at the tables (plan section 11.5). Each keeps its release's outline, pins,
-pin order, supply straps and timing budgets, and 1.1.1 and 1.3.1 keep their
-scan chains too; the 1.2.1 levels restitch theirs, with the same chain
-count and ports. `make signoff-1.1.1`, `make signoff-1.2.1` and `make
+Release 1.1.1 is release 1.1's routed top with one change of its result
+register, over the same tile. Releases 1.2.1 and 1.3.1 build both levels of
+the grade and of release 1.3 anew with that change and a power change
+inside the tile and at the tables (plan section 11.5); 1.3.1 then makes the
+status state field in metal on its new base's spares, as release 1.3 did.
+Each keeps its release's outline, pins, pin order, supply straps and timing
+budgets, and 1.1.1 keeps its scan chains too; the 1.2.1 and 1.3.1 levels
+restitch theirs, with the same chain count and ports. `make signoff-1.1.1`, `make signoff-1.2.1` and `make
 signoff-1.3.1` build and sign them off, and `make handoff-1.1.1 RUN=NAME`
 (and so on) collects each in build/handoff_1.1.1, handoff_1.2.1 or
 handoff_1.3.1 with the contents of section 1, its abstracts checked against
-its release's. The figures of 1.1.1 and 1.3.1 come from run R20, those of
-1.2.1 from run R21.
+its release's. The figures of 1.1.1 come from run R20, those of 1.2.1 from
+run R21 and those of 1.3.1 from run R22.
 
 The chip sees one functional change. In the first cycle in which `rst_n` is
 low, `res_pkt` and `res_last` are now low with `res_valid`, as interface
@@ -293,40 +294,42 @@ over a window of full-rate lines, at the typical corner, in the sign-off
 and in the hand-off's power reports.
 
 =================================== ================== ================== ==================
-Figure                              1.1.1 (R20)        1.2.1 (R21)        1.3.1 (R20)
+Figure                              1.1.1 (R20)        1.2.1 (R21)        1.3.1 (R22)
 =================================== ================== ================== ==================
-one tile                            9.60 mW            6.44 mW            10.75 mW
-block with tiles                    171.4 mW           136.7 mW           185.7 mW
-idle, standard cells                4.62%              7.12%              5.07%
-idle total, with memories           4.62% (estimate)   6.81% (estimate)   4.80% (estimate)
-static drop, top and tile           0.84% and 0.30%    1.17% and 0.34%    0.97% and 0.34%
+one tile                            9.60 mW            6.44 mW            6.48 mW
+block with tiles                    171.4 mW           136.7 mW           136.9 mW
+idle, standard cells                4.62%              7.12%              7.50%
+idle total, with memories           4.62% (estimate)   6.81% (estimate)   7.06% (estimate)
+static drop, top and tile           0.84% and 0.30%    1.17% and 0.34%    1.14% and 0.34%
 =================================== ================== ================== ==================
 
 The grade's goal of at most 140 mW for the block was set from release 1.1's
-whole-run figure. Release 1.2.1 meets it with the power change, and release
-1.3.1 misses it, so its top is not signed off (plan sections 11.3 and
-11.5). The chip's power budget should take the figures above.
+whole-run figure. Releases 1.2.1 and 1.3.1 meet it with the power change
+(plan sections 11.3 and 11.5). The chip's power budget should take the
+figures above.
 
 The power change leaves the block's ports and their timing as they were.
 Inside the tile, eighteen more clock gates sit behind the tile's gate, and
 the tables' read clocks pass fewer edges, so a chip-level power analysis
-should take the release's own netlists and activity, not release 1.2's.
+should take the release's own netlists and activity, not release 1.2's or
+1.3's.
 
 9. Open items
 =============
 
 The block's open items are listed below.
 
-- The sustained power of the 1.3.1 block, 185.7 mW, exceeds the grade's
-  goal of 140 mW (plan sections 11.3 and 11.5). The 1.1.1 block's, 171.4
-  mW, lies below release 1.0's on the same window (193.4 mW, R21).
-
 - The top's mutant check catches 13 of 20 mutants of its control draw, one
-  short of the bar, so the top is not signed off, in release 1.1 and in the
-  grade alike. The command's proof that would judge the survivors crashes
-  for memory on this top ('tool:' rows, runs R9, R11, R12, R14 and R15). The three survivors that the project's own RTL
-  check catches only reload window registers between windows, and four need
+  short of the bar, so the top is not signed off, in releases 1.0 to 1.3
+  and 1.1.1 alike. The command's proof that would judge the survivors is
+  killed for memory on these tops, also alone on the machine ('tool:' rows,
+  runs R9 to R23). The three survivors that the project's own RTL check
+  catches only reload window registers between windows, and four need
   longer runs or shorter resets than the bench has (runs/r9_closure.rst).
+  On the 1.2.1 and 1.3.1 tops the proof finishes and the check passes
+  (R21, R22).
+- The routed 1.3.1 tile is 64.3% utilized, above the project's own band of
+  64% for the 58% start (R22); its sign-off passes.
 - The memory clock gates are not checked edge by edge in the 16 edges after
   a reset (review finding ER-7).
 - The drop from the chip's bumps depends on the chip's bump map, which the

@@ -841,6 +841,24 @@ those kinds were taken by bit 0 and the shared inverter.
 The result bits keep more than 190 ps, since `status_sent` and the held bits
 settle long before the tile flags that share those bits.
 
+On the base of release 1.3.1 (section 11.5), built anew, `status_fresh` is
+clocked 540 ps after the root at SS with 86.5 ps of setup slack, and the
+nearest spare flop hangs on a tree net 409.6 ps earlier, which no hold
+repair can bear. Two settings of the stage serve that base
+(flow/txc_top_131_settings.tcl). A spare flop may take a state bit only if
+its clock at SS, read from the base's extracted wires, arrives at most 25
+ps before and 10 ps after `status_fresh`'s (`eco_flop_clock_window`): 25 ps
+early costs at most 25 ps of the 86.5 ps, of which the select takes about
+60, and 10 ps late keeps hold from the shared request. A select that drives
+a state flop's D is taken beside that flop (`eco_gate_near_flop`), so that
+the request and not the spare AO22 drives the long wire. The stage writes
+each state flop's clock lag beside its mapping. The flops taken lie 17.2 and
+19.9 um from `status_fresh`, +4.1 ps and -21.2 ps from its clock, and their
+D pins keep +24.3 ps and +7.2 ps of setup at SS and +44.1 ps and +40.2 ps
+of hold at FF in the flow's timing (run R22); the sign-off's worst setup of
+the top is +14.2 ps, on the reset input to the second flop. The change
+touches 32 nets of its own and the sign-off counts 41 rerouted.
+
 10.4 Clock slew and port skew in the base
 -----------------------------------------
 
@@ -882,10 +900,10 @@ next state without that term, so a word due in that cycle showed its packet
 and last bits with `res_valid` low, against the rule of interface
 specification section 6.1. Both now take `rst_n` as `res_valid` does. The
 mend is one patch in eco/maintenance, applied after the released patches to
-the sources of releases 1.1 and 1.3. Releases 1.1.1 and 1.3.1 are their
-release's routed top with the mend, over the same tile. Release 1.2.1 also
-takes the power change of section 11.5, so both its levels are built anew.
-The table gives the levels of each.
+the sources of releases 1.1 and 1.3. Release 1.1.1 is release 1.1's routed
+top with the mend, over the same tile. Releases 1.2.1 and 1.3.1 also take
+the power change of section 11.5, so their levels are built anew. The table
+gives the levels of each.
 
 =============== =================================== ===================================
 Release         Tile                                Top
@@ -893,39 +911,29 @@ Release         Tile                                Top
 1.1.1           release 1.0 tile                    release 1.1 top and the mend
 1.2.1           grade tile with the power change    grade top built anew with the mend
                                                     and the power change
-1.3.1           release 1.3 spare tile              release 1.3 changed top and the mend
+1.3.1           spare tile with the power change    spare base top built anew with the
+                                                    mend and the power change, and the
+                                                    status state field in metal
 =============== =================================== ===================================
 
 11.2 The change on each top
 ---------------------------
 
-Each field flop takes its old next state and'ed with a term that carries the
-reset input. On the 1.1 top, which has no spare cells, a new AND2
-sits beside each flop, every base cell is locked and only fill gives way. On
-the 1.3 top the mend is made in metal alone, on a spare NAND2 and a spare
-inverter for each flop, as the change of section 10.3 was. The same stage does
-both: it resolves the mapping on the routed top, places or takes the cells,
-routes the nets whose pins changed and fails if a base cell moved or the
-router left a marker.
+On the 1.1 top, which has no spare cells, each field flop takes its old next
+state and'ed with the reset input, from the leaf of its buffer tree nearest
+to the flop that no hold cell drives, in a new AND2 beside the flop. Every
+base cell is locked and only fill gives way. The stage resolves the mapping
+on the routed top, places the cells, routes the nets whose pins changed and
+fails if a base cell moved or the router left a marker. It changes 5 nets:
+the two new outputs, the two old next states and the reset leaf. With the
+neighbours that the router may move, the sign-off allows 30 rerouted nets
+and 2 added cells.
 
-On the 1.1 top the term is the reset input itself, from the leaf of
-its buffer tree nearest to the flop that no hold cell drives. On the 1.3 top
-that leaf is a BUFx3 that also drives the reset path into the decoder, the
-top's tightest input path (+33.2 ps in the sign-off of run R19), and has no
-room for two more loads, which cost it 35 ps in a trial. The 1.3 mend therefore takes the next state of `res_valid`, ahead of
-its hold cells. That next state is the reset input and'ed with the condition
-for any word, which is true whenever the packet or last bit can be 1, so the
-product is the same function, and the sign-off's equivalence check proves it.
-It costs the `res_valid` path 17 ps of its 117 ps in the flow's timing.
-
-The 1.1 top changes 5 nets: the two new outputs, the two old next
-states and the reset leaf. The 1.3 top changes 11: four nets of its own, the
-two old next states, the `res_valid` net and the four tie nets of the spares. With
-the neighbours that the router may move, the sign-off allows 30 rerouted nets
-and 2 added cells (none on the 1.3 top). The 1.2.1 top takes the mend
-from its sources, as any register's logic. Run R20 made the 1.2.1 mend on
-the routed 1.2 top as on the 1.1 top, before the power change replaced
-that layout.
+The 1.2.1 and 1.3.1 tops take the mend from their sources, as any
+register's logic. Run R20 made the mend on the routed 1.2 top as on the 1.1
+top, and in metal on spares of the routed 1.3 top, before the power change
+replaced those layouts; eco/maintenance/result_fields_spares.tcl, the 1.3
+mapping, runs at commit f278592.
 
 11.3 Sustained workload power
 -----------------------------
@@ -951,11 +959,11 @@ tile, release 1.0 (1.1.1)           6.35 mW (R13)   9.60 mW
 top, release 1.1.1                  122.3 mW (R13)  171.4 mW
 tile, release 1.2                   7.02 mW (R15)   10.61 mW
 top, release 1.2 and the mend       130.3 mW (R15)  184.2 mW
-spare tile, release 1.3 (1.3.1)     7.12 mW (R19)   10.75 mW
-top, release 1.3.1                  131.4 mW (R19)  185.7 mW
+spare tile, release 1.3             7.12 mW (R19)   10.75 mW
+top, release 1.3 and the mend       131.4 mW (R19)  185.7 mW
 =================================== =============== ===============
 
-At the 1.3.1 top the eight tiles take 86.0 mW, the memories 46.2 mW by their
+At the 1.3 top with the mend the eight tiles take 86.0 mW, the memories 46.2 mW by their
 Liberty figures and 44 mW by the specification's estimates, and the top's own
 cells 9.5 mW. In a tile the segment file's registers take 2.95 mW of the
 10.75 mW, the clock tree 1.93 mW, and the configuration registers 0.88 mW,
@@ -964,13 +972,14 @@ behind the tile's gate is clocked in every cycle of traffic.
 
 The grade's goal of at most 140 mW (section 9.8) was derived from release
 1.1's whole-run figure, and the grade's levels with the mend miss it by
-44.2 mW and the 1.3.1 top by 45.7 mW. The goal stands. It cannot be met by
-a change on the routed tops: one access of each memory a cycle and the
-specification's estimates hold the memories at 90 mW, which leaves 50 mW for
-the eight tiles and the top's own cells against 95.5 mW. Release 1.2.1
-therefore takes the design change of section 11.5. Releases 1.1.1 and 1.3.1
-do not take it yet. The idle limits hold as ratios, and a larger workload
-figure lowers them.
+44.2 mW and the 1.3 top with the mend by 45.7 mW. The goal stands. It
+cannot be met by a change on the routed tops: one access of each memory a
+cycle and the specification's estimates hold the memories at 90 mW, which
+leaves 50 mW for the eight tiles and the top's own cells against 95.5 mW.
+Releases 1.2.1 and 1.3.1 therefore take the design change of section 11.5,
+and meet the goal with it. Release 1.1.1, at 1.0 GHz, has no such goal; it
+stays below release 1.0 on the same window (193.4 mW, run R21). The idle
+limits hold as ratios, and a larger workload figure lowers them.
 
 11.4 Shift-mode constraints
 ---------------------------
@@ -983,14 +992,15 @@ mode. The shift constraints therefore hold the SE pin of every scan flop at
 1, found by its cell, and time `scan_en` as an input with half of the shift
 period, so that the gates pass the clock and their test enables get the
 gating checks. The own check `make check-shift-hops` counts, on each routed
-level at FF, the scan hops that have no hold check. On the 1.3.1 layouts of
-run R20 it finds none of the tile's 3,986 hops and none of the top's 1,746
-untimed, where the constraints that held `scan_en` left 3,895 and 1,411 of
-them untimed. The top's hops include its eight lockup latches, and the flat
+level at FF, the scan hops that have no hold check. On release 1.3's
+layouts with the mend (run R20) it finds none of the tile's 3,986 hops and
+none of the top's 1,746 untimed, where the constraints that held `scan_en`
+left 3,895 and 1,411 of them untimed. On the 1.3.1 layouts of run R22 it
+finds none of the tile's 3,984 hops and none of the top's 1,804 untimed. The top's hops include its eight lockup latches, and the flat
 check times the joins into the tiles' chains.
 
-11.5 Power change of release 1.2.1
-----------------------------------
+11.5 Power change of releases 1.2.1 and 1.3.1
+---------------------------------------------
 
 Release 1.2.1 meets the grade's goal of at most 140 mW on the sustained
 window with two changes of the design, and both its levels are therefore
@@ -1089,14 +1099,15 @@ tile                                10.61 mW (R20)  6.44 mW (R21)
 top with tiles                      184.2 mW (R20)  136.7 mW (R21)
 =================================== =============== ===============
 
-Release 1.3.1 was also built anew with the change in run R21: the spare
-tile and the spare base top from the release 1.2.1 sources, and the status
-state field in metal on the base's spares as in section 10.3. The spare
-tile signed off. On the top, the nearest spare flop on the free-running
-clock hangs on a tree net near the clock root, with its edge about 400 ps
-ahead of `status_fresh`'s, and the change stage took it, so the change
-failed setup and hold by hundreds of picoseconds. Taking only spare flops
-whose clock arrives within 50 ps of `status_fresh`'s put the second state
-flop 20 um from `status_fresh`, and the sign-off missed setup by 3.3 ps on
-the reset input to that flop. Release 1.3.1 therefore stays the change of
-section 11.2 on release 1.3, and misses the goal.
+Release 1.3.1 takes the same change. Its spare tile and spare base top are
+built anew from the release 1.2.1 sources with release 1.3's settings, and
+the status state field is made in metal on the new base's spares as in
+section 10.3. The measured effect is below, at the typical corner on the
+sustained window.
+
+=================================== =============== ===============
+Level                               1.3 and mend    1.3.1
+=================================== =============== ===============
+tile                                10.75 mW (R20)  6.48 mW (R22)
+top with tiles                      185.7 mW (R20)  136.9 mW (R22)
+=================================== =============== ===============

@@ -24,7 +24,10 @@ changed top. R20 is the maintenance releases 1.1.1 (at 1.0 GHz), 1.2.1 and
 1.3.1, whose rows give the sign-off's figures of each level. R21 is release
 1.2.1 built anew with the power change, whose rows give the sign-off's
 figures and replace R20's 1.2.1 rows, and the 1.3.1 top's failed try with
-the same change, whose row gives the sign-off's slack check alone.
+the same change, whose row gives the sign-off's slack check alone. R22 is
+release 1.3.1 built anew with the power change, whose rows give the
+sign-off's figures and replace R20's 1.3.1 rows. R23 tried the top's
+mutant check again on every top whose proof had crashed.
 The runs are listed below.
 
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================
@@ -63,4 +66,7 @@ R20   txc_top    release 1.3.1   +31.6      0          +4.2       0          0  
 R21   txc_tile   release 1.2.1   +43.0      0          +4.6       0          0       3,030.7      r21_power.rst
 R21   txc_top    release 1.2.1   +24.2      0          +12.9      0          0       2,360.8      r21_power.rst
 R21   txc_top    1.3.1 try       -3.3       -3.3       +8.0       0                               r21_power.rst
+R22   txc_tile   release 1.3.1   +39.8      0          +4.6       0          0       3,090.7      r22_release_131.rst
+R22   txc_top    release 1.3.1   +14.2      0          +8.0       0          0       2,326.2      r22_release_131.rst
+R23   txc_top    mutant retries                                                                   r23_mutant_retry.rst
 ===== ========== =============== ========== ========== ========== ========== ======= ============ ==========================

@@ -79,6 +79,26 @@ txc_tile_121,setup_slack_ns,0.042972
 txc_tile_121,synth_cells,17332
 txc_tile_121,timed_endpoints,16029
 txc_tile_121,wire_length_um,85939.9
+txc_tile_131,bench_cycles,13614
+txc_tile_131,bench_idle_end_ns,12476.6
+txc_tile_131,bench_idle_start_ns,3376.56
+txc_tile_131,bench_latency_cycles,17
+txc_tile_131,bench_pixels_per_cycle,8
+txc_tile_131,bench_turnaround_cycles,1366
+txc_tile_131,bench_workload_end_ns,7152.14
+txc_tile_131,bench_workload_start_ns,5824.46
+txc_tile_131,cell_area_um2,3090.67
+txc_tile_131,core_area_um2,4810.09
+txc_tile_131,die_area_um2,5120.47
+txc_tile_131,excepted_endpoints,0
+txc_tile_131,exceptions,2
+txc_tile_131,hold_slack_ns,0.004637
+txc_tile_131,period_ns,0.909
+txc_tile_131,power_mw,6.47694
+txc_tile_131,setup_slack_ns,0.039806
+txc_tile_131,synth_cells,17332
+txc_tile_131,timed_endpoints,16129
+txc_tile_131,wire_length_um,86476.2
 txc_top,bench_cycles,13614
 txc_top,bench_idle_end_ns,13710.5
 txc_top,bench_idle_start_ns,3710.5
@@ -217,15 +237,15 @@ txc_top_131,bench_pixels_per_cycle,8
 txc_top_131,bench_turnaround_cycles,1366
 txc_top_131,bench_workload_end_ns,7152.14
 txc_top_131,bench_workload_start_ns,5824.46
-txc_top_131,cell_area_um2,2369.06
+txc_top_131,cell_area_um2,2326.17
 txc_top_131,core_area_um2,78550
 txc_top_131,die_area_um2,79840.1
 txc_top_131,excepted_endpoints,0
 txc_top_131,exceptions,2
-txc_top_131,hold_slack_ns,0.00423
+txc_top_131,hold_slack_ns,0.008031
 txc_top_131,period_ns,0.909
-txc_top_131,power_mw,185.66
-txc_top_131,setup_slack_ns,0.031636
-txc_top_131,synth_cells,8795
-txc_top_131,timed_endpoints,11564
-txc_top_131,wire_length_um,373228
+txc_top_131,power_mw,136.944
+txc_top_131,setup_slack_ns,0.01417
+txc_top_131,synth_cells,8845
+txc_top_131,timed_endpoints,11792
+txc_top_131,wire_length_um,369861
